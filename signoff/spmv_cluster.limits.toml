@@ -84,9 +84,19 @@ ir_drop_pct = 1.6
 [routing]
 top_layer = "M7"
 
-# macro power at 800 MHz for the drop analysis
+# macro power for the drop analysis, at least the specification's figure at 800 MHz: the check
+# adds macro_mw to the power that a macro's Liberty view gives at the workload's activity.
+# A fakeregfile_128x64 draws 4.4 mW there, four times its 1.1 mW, so it gets nothing more; a
+# fakeram_256x64 draws about 2.3 mW against its 1.8 mW, and less when its bank is idle, so it
+# gets the whole figure. The lanes count with their own runs' power.
 [power]
-macro_mw = { fakeram_256x64 = 1.8, fakeregfile_128x64 = 1.1 }
+macro_mw = { fakeram_256x64 = 1.8 }
+
+# outline at RTL freeze: four lanes, columns and north band on the 50 um bump grid (200 by 400 um)
+[[goal]]
+figure = "die_area_um2"
+min = 79900
+max = 80100
 
 # four nonzeros per cycle, sustained dense-band run
 [[goal]]

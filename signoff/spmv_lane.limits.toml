@@ -29,6 +29,15 @@ ir_drop_pct = 0.8
 [routing]
 top_layer = "M6"
 
-# macro power at 800 MHz for the drop analysis
+# macro power for the drop analysis, at least the specification's figure at 800 MHz: the check
+# adds macro_mw to the power that a macro's Liberty view gives at the workload's activity.
+# A fakeregfile_128x64 draws 4.4 mW there, four times its 1.1 mW, so it gets nothing more; a
+# fakeram7_64x256 draws about 2.3 mW against its 2.6 mW, so it gets the whole figure.
 [power]
-macro_mw = { fakeram7_64x256 = 2.6, fakeregfile_128x64 = 1.1 }
+macro_mw = { fakeram7_64x256 = 2.6 }
+
+# outline at RTL freeze: 52% starting utilization, 1.6 times as wide as tall (141.696 by 88.560 um)
+[[goal]]
+figure = "die_area_um2"
+min = 12500
+max = 12600
