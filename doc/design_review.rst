@@ -195,3 +195,80 @@ largest row_latency_cycles of all runs is 51, in ``+test=short``.
        tokens not yet admitted leaves room for 16 more, or at most W - 1, and only after the
        pass's x segment is loaded.
      - ``+test=empty_rows`` and ``+test=short``, row_latency_cycles 42
+
+Review of the revised power grid
+--------------------------------
+
+The cluster's first whole run missed the top's drop share (VSS 1.995% at the row-pointer buffer on
+the west edge, VDD 1.556% on the east side, against 1.6%), because the bump assignment by column
+left each edge 75 um from the nearest bump of one net. The power plan was revised to alternate
+the nets along every column and between columns. Rows 14 to 16 come from a review of that
+revision against a resistive model of the grid calibrated on the first run's figures. Rows 17 to
+20 come from a second review of the revised plan by a reviewer who worked from the requirements
+and the plan alone and estimated VDD 0.83% and VSS 0.73% at the workload's power (about 15%
+uncertainty). The drops of the cluster's whole run are in its run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Alternating bumps alone shortens the worst paths by only about 20%. The row-pointer buffer
+       has its VDD bump at (25, 225) um but its nearest VSS bump at (25, 275) um, reached over
+       21 um of M8 and 43 um of three M9 straps (about 3.6 ohm). Estimated VSS drop 1.30%.
+     - moderate
+     - M8 and M9 are laid as dense meshes of both nets over the whole die, and the row-pointer
+       buffer and the reorder banks are centred midway between a VDD and a VSS bump of their
+       column.
+     - cluster whole run, ``ir`` item
+   * - 15
+     - Three straps of each net at a 4 um pitch span 21.6 um, wider than a 16 um pad, so only two
+       straps a net would be fed. The feed-point list fed VDD in every row of columns 0 and 2.
+     - moderate
+     - Straps at a 2.5 um pitch, three of each net under every pad; a check after the grid stage
+       finds them where the bump map places them, and the feed points are generated from the bump
+       map on the bump's own net.
+     - grid-stage check (it stopped a grid whose straps stood 0.75 um off the map); ``grid`` and
+       ``lvs`` items of the whole run
+   * - 16
+     - Under a checkerboard, a cluster placed 50 um off in y puts every bump on the other net's
+       straps, a supply short found only in chip LVS.
+     - moderate
+     - A cluster's origin keeps (x + y) / 50 um even; the rule and the bump map are stated in the
+       integration notes.
+     - integration notes
+   * - 17
+     - The tiling rule accepted origins off the bump grid, such as (75, 25) um, and ignored
+       flips: mirrored in x or y, the 4 by 8 bump map changes the parity of i + j, so every VDD
+       pad lands on VSS straps.
+     - moderate
+     - The origin's x and y are multiples of 50 um with (x + y) / 50 um even, and only R0 and
+       R180 are allowed. The chip's bump map must itself alternate the nets.
+     - plan and integration notes
+   * - 18
+     - The plan said no point lies more than about 35 um from a bump of either net and that the
+       top's macros are 25 um from their bumps. Each bump is 50 um from the other net's nearest
+       bump, the die's corners are 79 um from one net, and the row-pointer buffer's centre is
+       about 32 um from each net's bump.
+     - minor
+     - Text corrected. The drop estimate does not change.
+     - drop map of the whole run
+   * - 19
+     - Lanes repeat every 97.2 um against a 100 um bump period, so each lane's partial-sum buffer
+       in its south-east corner sits beside a VSS bump and 50 um from VDD. The worst drops of the
+       lane and of the top can fall at one place and add there.
+     - moderate
+     - None in the grid. The sum of the two levels' worst drops, wherever they fall, is held to
+       the 3% rail limit at 1.25 times the workload's power, which bounds the drop at any point.
+     - both whole runs, ``ir`` items; the sum in the run record
+   * - 20
+     - Drawing the 16 um pads and V9 cuts in the cluster would break the deck's V9 width rule and
+       the pad layer's density.
+     - minor
+     - The cluster ends at M9; the pads and V9 are chip integration's.
+     - ``drc`` item of the whole run (no pad or V9 shape in the GDS)

@@ -504,16 +504,42 @@ Power
 -----
 
 Supply enters only at bumps. Bump centres lie on a 50 um grid at (25 + 50i, 25 + 50j) um from
-the cluster's lower left corner, VDD in even columns i and VSS in odd ones. A die of 200 by
-400 um has 4 columns of 8 bumps, 16 for VDD and 16 for VSS. Under each bump column, three M9
-straps of 1.6 um run the full height of the die, centred on the column and 2.4 um apart. M8
-straps of 2 um, the widest that the deck allows, run east to west across them at a 6 um pitch
-for each net with 1 um between them, the closest spacing for wide M8. M8 is the only layer that
-carries the supply sideways from the bump columns, which lie 100 um apart for each net, so the
-distributor and collector columns, 75 um from the nearest column of one net, are the far end of
-the grid. M7 straps at a 5.4 um pitch for each net drop to the lanes' M6 pins, to the M1 and M2
-rails of the top's own cells, and through M5 and M6 straps to the supply pins of the top's
-macros.
+the cluster's lower left corner, and each bump is taken as a 16 um square pad. Every bump column
+carries both nets, alternating along the column and between neighbouring columns: VDD where
+i + j is even and VSS where it is odd. A die of 200 by 400 um has 4 columns of 8 bumps, 16 for
+each net, and no point of the die lies more than 25 um sideways from a column that holds bumps
+of both nets. Each bump is 50 um from the nearest bump of the other net, and the die's corners,
+the farthest points, are about 79 um from the nearest bump of one net. The first grid gave VDD
+the even columns and VSS the odd ones, which left the west column 75 um from the nearest VSS
+bump and the east column 75 um from the nearest VDD bump.
+
+M8 and M9 carry no signals, so both are laid as dense meshes of both nets over the whole die.
+M9 runs north to south in straps of 1.5 um with 1.0 um between them, the closest spacing for
+wide M9, alternating VDD and VSS at a 2.5 um pitch. The pattern repeats every 5 um and so every
+50 um, which puts six straps under every pad, three of each net, within 7 um of the bump's
+centre. A bump feeds only the three straps of its own net under its pad. M8 runs east to west in
+straps of 2.0 um, the widest that the deck allows, with 1.0 um between them, at a 6 um pitch
+for each net. Every crossing of an M8 and an M9 strap of one net is joined by a via array.
+M7 straps at a 5.4 um pitch for each net drop to the lanes' M6 pins, to the M1 and M2 rails of
+the top's own cells, and through M5 and M6 straps to the supply pins of the top's macros.
+
+The top's macros draw the highest current density of the top. The row-pointer buffer in the
+west column and the two reorder banks in the east column are centred in y midway between a VDD
+bump and a VSS bump of their column, at a multiple of 50 um, so that neither net's nearest bump
+is farther than the other's (about 32 um from the row-pointer buffer's centre, which stands
+against the west edge 21 um from its column, and about 30 um from the banks' centres). The
+row-pointer buffer is centred at y = 250 um, above the x pins, and the reorder banks at
+y = 250 um and y = 150 um, above and below the row-sum pins.
+
+The grid script derives the straps from the bump map, and a check after the grid stage finds,
+under every pad, the straps of the pad's net where the bump map places them, at least three; the
+flow stops otherwise. The feed points of the drop analysis are generated from the same bump map,
+on the straps of the bump's own net under its pad. The cluster ends at M9: the M9 straps under
+each bump site are the supply pins, and the pads and the V9 cuts to them are drawn by chip
+integration. A cluster must be placed at an origin whose x and y are multiples of 50 um with
+(x + y) / 50 um even, in orientation R0 or R180, so that the bump map repeats across tiled
+clusters. A mirrored cluster (MX or MY), or one at an odd sum, puts every bump of one net on
+the other net's straps.
 
 Static IR drop must stay within 3% of the supply on each rail at 1.25 times the power of the
 sustained dense-band run. The drops of the two levels add, so the limit is shared. The lane
@@ -523,13 +549,14 @@ bumps through M9, M8 and M7 into the lanes. Static drop is linear in current, so
 workload's own power the limits are 1.0% / 1.25 = 0.8% for the lane and 2.0% / 1.25 = 1.6% for
 the top.
 
-The macros count with 2.6 mW per 64x256, 1.8 mW per 256x64 and 1.1 mW per 128x64 at 800 MHz.
-That is 8.5 mW in each lane (2 x 2.6 + 3 x 1.1) and 4.7 mW at the top (2 x 1.8 + 1.1). These
-figures are not measured, so every IR result that rests on them is an estimate. The sign-off
-command adds them to the power that the macros' Liberty views give at the workload's activity
-(4.43 mW for a fakeregfile_128x64, 2.28 mW for a fakeram7_64x256 or fakeram_256x64), so its IR
-check counts each macro several times over. ``make ir-spec`` counts them at these figures
-alone.
+The specification gives the macros' power for the drop analysis as 2.6 mW per 64x256, 1.8 mW
+per 256x64 and 1.1 mW per 128x64 at 800 MHz, and each macro must count with at least that
+figure. The drop analysis takes each macro's power from its Liberty view at the workload's
+activity and adds a fixed figure for its kind. A fakeregfile_128x64 draws about 4.4 mW from its
+view alone, four times its 1.1 mW, so it gets no addition. A fakeram7_64x256 draws about 2.3 mW
+and a fakeram_256x64 up to 2.3 mW, and less when its bank is idle, so each gets its whole figure
+added, 2.6 and 1.8 mW. The macro figures are not measured, and the SRAM views are typical-only,
+so every drop figure that rests on them is an estimate.
 
 Budgets
 -------

@@ -45,7 +45,7 @@ lane_stage_inputs = \
 cluster_stage_inputs = \
 	2_1_floorplan:$(FLOW_SCRIPTS)/cluster/config.mk,$(FLOW_SCRIPTS)/cluster/floorplan.tcl,$(FLOW_SCRIPTS)/common/scan.tcl,$(LANE_VIEWS)/spmv_lane.lef,$(LANE_VIEWS)/spmv_lane_slow.lib,$(LANE_VIEWS)/spmv_lane_fast.lib \
 	2_3_floorplan_tapcell:$(FLOW_SCRIPTS)/common/tapcell.tcl \
-	2_4_floorplan_pdn:$(FLOW_SCRIPTS)/cluster/pdn.tcl,$(FLOW_SCRIPTS)/common/supply_pins.tcl \
+	2_4_floorplan_pdn:$(FLOW_SCRIPTS)/cluster/pdn.tcl,$(FLOW_SCRIPTS)/cluster/bumps.tcl,$(FLOW_SCRIPTS)/cluster/grid_check.tcl,$(FLOW_SCRIPTS)/common/supply_pins.tcl \
 	3_1_place_gp_skip_io:$(FLOW_SCRIPTS)/common/scan.tcl \
 	3_3_place_gp:$(FLOW_SCRIPTS)/common/global_place.tcl \
 	3_5_place_dp:$(FLOW_SCRIPTS)/common/placed.tcl \

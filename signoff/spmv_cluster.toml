@@ -1,4 +1,4 @@
-include = ["signoff/spmv_cluster.limits.toml", "signoff/spmv_cluster.lane_$lane.toml"]
+include = ["signoff/spmv_cluster.limits.toml", "signoff/spmv_cluster.lane_$lane.toml", "signoff/spmv_cluster.bumps.toml"]
 design = "design.json"
 
 # the lane's views: "hardened" once its layout has written them, "early" before (-D lane=early)
@@ -115,491 +115,3 @@ names = [
 ]
 reason = "the distributor stores 115 of the 128 bits of each slot; the lane uses column bits 7 to 0 and the pointers' end offsets have 17 bits"
 
-# supply from the bumps on the 50 um grid, VDD in even columns and VSS in odd ones; a bump's
-# pad (16 um) covers the three M9 straps under it, so each strap is fed at points within 6 um
-# of the bump's centre
-[power]
-sources.VDD = [
-  ["M9", 21.0, 19.0],
-  ["M9", 21.0, 22.0],
-  ["M9", 21.0, 25.0],
-  ["M9", 21.0, 28.0],
-  ["M9", 21.0, 31.0],
-  ["M9", 25.0, 19.0],
-  ["M9", 25.0, 22.0],
-  ["M9", 25.0, 25.0],
-  ["M9", 25.0, 28.0],
-  ["M9", 25.0, 31.0],
-  ["M9", 29.0, 19.0],
-  ["M9", 29.0, 22.0],
-  ["M9", 29.0, 25.0],
-  ["M9", 29.0, 28.0],
-  ["M9", 29.0, 31.0],
-  ["M9", 21.0, 69.0],
-  ["M9", 21.0, 72.0],
-  ["M9", 21.0, 75.0],
-  ["M9", 21.0, 78.0],
-  ["M9", 21.0, 81.0],
-  ["M9", 25.0, 69.0],
-  ["M9", 25.0, 72.0],
-  ["M9", 25.0, 75.0],
-  ["M9", 25.0, 78.0],
-  ["M9", 25.0, 81.0],
-  ["M9", 29.0, 69.0],
-  ["M9", 29.0, 72.0],
-  ["M9", 29.0, 75.0],
-  ["M9", 29.0, 78.0],
-  ["M9", 29.0, 81.0],
-  ["M9", 21.0, 119.0],
-  ["M9", 21.0, 122.0],
-  ["M9", 21.0, 125.0],
-  ["M9", 21.0, 128.0],
-  ["M9", 21.0, 131.0],
-  ["M9", 25.0, 119.0],
-  ["M9", 25.0, 122.0],
-  ["M9", 25.0, 125.0],
-  ["M9", 25.0, 128.0],
-  ["M9", 25.0, 131.0],
-  ["M9", 29.0, 119.0],
-  ["M9", 29.0, 122.0],
-  ["M9", 29.0, 125.0],
-  ["M9", 29.0, 128.0],
-  ["M9", 29.0, 131.0],
-  ["M9", 21.0, 169.0],
-  ["M9", 21.0, 172.0],
-  ["M9", 21.0, 175.0],
-  ["M9", 21.0, 178.0],
-  ["M9", 21.0, 181.0],
-  ["M9", 25.0, 169.0],
-  ["M9", 25.0, 172.0],
-  ["M9", 25.0, 175.0],
-  ["M9", 25.0, 178.0],
-  ["M9", 25.0, 181.0],
-  ["M9", 29.0, 169.0],
-  ["M9", 29.0, 172.0],
-  ["M9", 29.0, 175.0],
-  ["M9", 29.0, 178.0],
-  ["M9", 29.0, 181.0],
-  ["M9", 21.0, 219.0],
-  ["M9", 21.0, 222.0],
-  ["M9", 21.0, 225.0],
-  ["M9", 21.0, 228.0],
-  ["M9", 21.0, 231.0],
-  ["M9", 25.0, 219.0],
-  ["M9", 25.0, 222.0],
-  ["M9", 25.0, 225.0],
-  ["M9", 25.0, 228.0],
-  ["M9", 25.0, 231.0],
-  ["M9", 29.0, 219.0],
-  ["M9", 29.0, 222.0],
-  ["M9", 29.0, 225.0],
-  ["M9", 29.0, 228.0],
-  ["M9", 29.0, 231.0],
-  ["M9", 21.0, 269.0],
-  ["M9", 21.0, 272.0],
-  ["M9", 21.0, 275.0],
-  ["M9", 21.0, 278.0],
-  ["M9", 21.0, 281.0],
-  ["M9", 25.0, 269.0],
-  ["M9", 25.0, 272.0],
-  ["M9", 25.0, 275.0],
-  ["M9", 25.0, 278.0],
-  ["M9", 25.0, 281.0],
-  ["M9", 29.0, 269.0],
-  ["M9", 29.0, 272.0],
-  ["M9", 29.0, 275.0],
-  ["M9", 29.0, 278.0],
-  ["M9", 29.0, 281.0],
-  ["M9", 21.0, 319.0],
-  ["M9", 21.0, 322.0],
-  ["M9", 21.0, 325.0],
-  ["M9", 21.0, 328.0],
-  ["M9", 21.0, 331.0],
-  ["M9", 25.0, 319.0],
-  ["M9", 25.0, 322.0],
-  ["M9", 25.0, 325.0],
-  ["M9", 25.0, 328.0],
-  ["M9", 25.0, 331.0],
-  ["M9", 29.0, 319.0],
-  ["M9", 29.0, 322.0],
-  ["M9", 29.0, 325.0],
-  ["M9", 29.0, 328.0],
-  ["M9", 29.0, 331.0],
-  ["M9", 21.0, 369.0],
-  ["M9", 21.0, 372.0],
-  ["M9", 21.0, 375.0],
-  ["M9", 21.0, 378.0],
-  ["M9", 21.0, 381.0],
-  ["M9", 25.0, 369.0],
-  ["M9", 25.0, 372.0],
-  ["M9", 25.0, 375.0],
-  ["M9", 25.0, 378.0],
-  ["M9", 25.0, 381.0],
-  ["M9", 29.0, 369.0],
-  ["M9", 29.0, 372.0],
-  ["M9", 29.0, 375.0],
-  ["M9", 29.0, 378.0],
-  ["M9", 29.0, 381.0],
-  ["M9", 121.0, 19.0],
-  ["M9", 121.0, 22.0],
-  ["M9", 121.0, 25.0],
-  ["M9", 121.0, 28.0],
-  ["M9", 121.0, 31.0],
-  ["M9", 125.0, 19.0],
-  ["M9", 125.0, 22.0],
-  ["M9", 125.0, 25.0],
-  ["M9", 125.0, 28.0],
-  ["M9", 125.0, 31.0],
-  ["M9", 129.0, 19.0],
-  ["M9", 129.0, 22.0],
-  ["M9", 129.0, 25.0],
-  ["M9", 129.0, 28.0],
-  ["M9", 129.0, 31.0],
-  ["M9", 121.0, 69.0],
-  ["M9", 121.0, 72.0],
-  ["M9", 121.0, 75.0],
-  ["M9", 121.0, 78.0],
-  ["M9", 121.0, 81.0],
-  ["M9", 125.0, 69.0],
-  ["M9", 125.0, 72.0],
-  ["M9", 125.0, 75.0],
-  ["M9", 125.0, 78.0],
-  ["M9", 125.0, 81.0],
-  ["M9", 129.0, 69.0],
-  ["M9", 129.0, 72.0],
-  ["M9", 129.0, 75.0],
-  ["M9", 129.0, 78.0],
-  ["M9", 129.0, 81.0],
-  ["M9", 121.0, 119.0],
-  ["M9", 121.0, 122.0],
-  ["M9", 121.0, 125.0],
-  ["M9", 121.0, 128.0],
-  ["M9", 121.0, 131.0],
-  ["M9", 125.0, 119.0],
-  ["M9", 125.0, 122.0],
-  ["M9", 125.0, 125.0],
-  ["M9", 125.0, 128.0],
-  ["M9", 125.0, 131.0],
-  ["M9", 129.0, 119.0],
-  ["M9", 129.0, 122.0],
-  ["M9", 129.0, 125.0],
-  ["M9", 129.0, 128.0],
-  ["M9", 129.0, 131.0],
-  ["M9", 121.0, 169.0],
-  ["M9", 121.0, 172.0],
-  ["M9", 121.0, 175.0],
-  ["M9", 121.0, 178.0],
-  ["M9", 121.0, 181.0],
-  ["M9", 125.0, 169.0],
-  ["M9", 125.0, 172.0],
-  ["M9", 125.0, 175.0],
-  ["M9", 125.0, 178.0],
-  ["M9", 125.0, 181.0],
-  ["M9", 129.0, 169.0],
-  ["M9", 129.0, 172.0],
-  ["M9", 129.0, 175.0],
-  ["M9", 129.0, 178.0],
-  ["M9", 129.0, 181.0],
-  ["M9", 121.0, 219.0],
-  ["M9", 121.0, 222.0],
-  ["M9", 121.0, 225.0],
-  ["M9", 121.0, 228.0],
-  ["M9", 121.0, 231.0],
-  ["M9", 125.0, 219.0],
-  ["M9", 125.0, 222.0],
-  ["M9", 125.0, 225.0],
-  ["M9", 125.0, 228.0],
-  ["M9", 125.0, 231.0],
-  ["M9", 129.0, 219.0],
-  ["M9", 129.0, 222.0],
-  ["M9", 129.0, 225.0],
-  ["M9", 129.0, 228.0],
-  ["M9", 129.0, 231.0],
-  ["M9", 121.0, 269.0],
-  ["M9", 121.0, 272.0],
-  ["M9", 121.0, 275.0],
-  ["M9", 121.0, 278.0],
-  ["M9", 121.0, 281.0],
-  ["M9", 125.0, 269.0],
-  ["M9", 125.0, 272.0],
-  ["M9", 125.0, 275.0],
-  ["M9", 125.0, 278.0],
-  ["M9", 125.0, 281.0],
-  ["M9", 129.0, 269.0],
-  ["M9", 129.0, 272.0],
-  ["M9", 129.0, 275.0],
-  ["M9", 129.0, 278.0],
-  ["M9", 129.0, 281.0],
-  ["M9", 121.0, 319.0],
-  ["M9", 121.0, 322.0],
-  ["M9", 121.0, 325.0],
-  ["M9", 121.0, 328.0],
-  ["M9", 121.0, 331.0],
-  ["M9", 125.0, 319.0],
-  ["M9", 125.0, 322.0],
-  ["M9", 125.0, 325.0],
-  ["M9", 125.0, 328.0],
-  ["M9", 125.0, 331.0],
-  ["M9", 129.0, 319.0],
-  ["M9", 129.0, 322.0],
-  ["M9", 129.0, 325.0],
-  ["M9", 129.0, 328.0],
-  ["M9", 129.0, 331.0],
-  ["M9", 121.0, 369.0],
-  ["M9", 121.0, 372.0],
-  ["M9", 121.0, 375.0],
-  ["M9", 121.0, 378.0],
-  ["M9", 121.0, 381.0],
-  ["M9", 125.0, 369.0],
-  ["M9", 125.0, 372.0],
-  ["M9", 125.0, 375.0],
-  ["M9", 125.0, 378.0],
-  ["M9", 125.0, 381.0],
-  ["M9", 129.0, 369.0],
-  ["M9", 129.0, 372.0],
-  ["M9", 129.0, 375.0],
-  ["M9", 129.0, 378.0],
-  ["M9", 129.0, 381.0],
-]
-sources.VSS = [
-  ["M9", 71.0, 19.0],
-  ["M9", 71.0, 22.0],
-  ["M9", 71.0, 25.0],
-  ["M9", 71.0, 28.0],
-  ["M9", 71.0, 31.0],
-  ["M9", 75.0, 19.0],
-  ["M9", 75.0, 22.0],
-  ["M9", 75.0, 25.0],
-  ["M9", 75.0, 28.0],
-  ["M9", 75.0, 31.0],
-  ["M9", 79.0, 19.0],
-  ["M9", 79.0, 22.0],
-  ["M9", 79.0, 25.0],
-  ["M9", 79.0, 28.0],
-  ["M9", 79.0, 31.0],
-  ["M9", 71.0, 69.0],
-  ["M9", 71.0, 72.0],
-  ["M9", 71.0, 75.0],
-  ["M9", 71.0, 78.0],
-  ["M9", 71.0, 81.0],
-  ["M9", 75.0, 69.0],
-  ["M9", 75.0, 72.0],
-  ["M9", 75.0, 75.0],
-  ["M9", 75.0, 78.0],
-  ["M9", 75.0, 81.0],
-  ["M9", 79.0, 69.0],
-  ["M9", 79.0, 72.0],
-  ["M9", 79.0, 75.0],
-  ["M9", 79.0, 78.0],
-  ["M9", 79.0, 81.0],
-  ["M9", 71.0, 119.0],
-  ["M9", 71.0, 122.0],
-  ["M9", 71.0, 125.0],
-  ["M9", 71.0, 128.0],
-  ["M9", 71.0, 131.0],
-  ["M9", 75.0, 119.0],
-  ["M9", 75.0, 122.0],
-  ["M9", 75.0, 125.0],
-  ["M9", 75.0, 128.0],
-  ["M9", 75.0, 131.0],
-  ["M9", 79.0, 119.0],
-  ["M9", 79.0, 122.0],
-  ["M9", 79.0, 125.0],
-  ["M9", 79.0, 128.0],
-  ["M9", 79.0, 131.0],
-  ["M9", 71.0, 169.0],
-  ["M9", 71.0, 172.0],
-  ["M9", 71.0, 175.0],
-  ["M9", 71.0, 178.0],
-  ["M9", 71.0, 181.0],
-  ["M9", 75.0, 169.0],
-  ["M9", 75.0, 172.0],
-  ["M9", 75.0, 175.0],
-  ["M9", 75.0, 178.0],
-  ["M9", 75.0, 181.0],
-  ["M9", 79.0, 169.0],
-  ["M9", 79.0, 172.0],
-  ["M9", 79.0, 175.0],
-  ["M9", 79.0, 178.0],
-  ["M9", 79.0, 181.0],
-  ["M9", 71.0, 219.0],
-  ["M9", 71.0, 222.0],
-  ["M9", 71.0, 225.0],
-  ["M9", 71.0, 228.0],
-  ["M9", 71.0, 231.0],
-  ["M9", 75.0, 219.0],
-  ["M9", 75.0, 222.0],
-  ["M9", 75.0, 225.0],
-  ["M9", 75.0, 228.0],
-  ["M9", 75.0, 231.0],
-  ["M9", 79.0, 219.0],
-  ["M9", 79.0, 222.0],
-  ["M9", 79.0, 225.0],
-  ["M9", 79.0, 228.0],
-  ["M9", 79.0, 231.0],
-  ["M9", 71.0, 269.0],
-  ["M9", 71.0, 272.0],
-  ["M9", 71.0, 275.0],
-  ["M9", 71.0, 278.0],
-  ["M9", 71.0, 281.0],
-  ["M9", 75.0, 269.0],
-  ["M9", 75.0, 272.0],
-  ["M9", 75.0, 275.0],
-  ["M9", 75.0, 278.0],
-  ["M9", 75.0, 281.0],
-  ["M9", 79.0, 269.0],
-  ["M9", 79.0, 272.0],
-  ["M9", 79.0, 275.0],
-  ["M9", 79.0, 278.0],
-  ["M9", 79.0, 281.0],
-  ["M9", 71.0, 319.0],
-  ["M9", 71.0, 322.0],
-  ["M9", 71.0, 325.0],
-  ["M9", 71.0, 328.0],
-  ["M9", 71.0, 331.0],
-  ["M9", 75.0, 319.0],
-  ["M9", 75.0, 322.0],
-  ["M9", 75.0, 325.0],
-  ["M9", 75.0, 328.0],
-  ["M9", 75.0, 331.0],
-  ["M9", 79.0, 319.0],
-  ["M9", 79.0, 322.0],
-  ["M9", 79.0, 325.0],
-  ["M9", 79.0, 328.0],
-  ["M9", 79.0, 331.0],
-  ["M9", 71.0, 369.0],
-  ["M9", 71.0, 372.0],
-  ["M9", 71.0, 375.0],
-  ["M9", 71.0, 378.0],
-  ["M9", 71.0, 381.0],
-  ["M9", 75.0, 369.0],
-  ["M9", 75.0, 372.0],
-  ["M9", 75.0, 375.0],
-  ["M9", 75.0, 378.0],
-  ["M9", 75.0, 381.0],
-  ["M9", 79.0, 369.0],
-  ["M9", 79.0, 372.0],
-  ["M9", 79.0, 375.0],
-  ["M9", 79.0, 378.0],
-  ["M9", 79.0, 381.0],
-  ["M9", 171.0, 19.0],
-  ["M9", 171.0, 22.0],
-  ["M9", 171.0, 25.0],
-  ["M9", 171.0, 28.0],
-  ["M9", 171.0, 31.0],
-  ["M9", 175.0, 19.0],
-  ["M9", 175.0, 22.0],
-  ["M9", 175.0, 25.0],
-  ["M9", 175.0, 28.0],
-  ["M9", 175.0, 31.0],
-  ["M9", 179.0, 19.0],
-  ["M9", 179.0, 22.0],
-  ["M9", 179.0, 25.0],
-  ["M9", 179.0, 28.0],
-  ["M9", 179.0, 31.0],
-  ["M9", 171.0, 69.0],
-  ["M9", 171.0, 72.0],
-  ["M9", 171.0, 75.0],
-  ["M9", 171.0, 78.0],
-  ["M9", 171.0, 81.0],
-  ["M9", 175.0, 69.0],
-  ["M9", 175.0, 72.0],
-  ["M9", 175.0, 75.0],
-  ["M9", 175.0, 78.0],
-  ["M9", 175.0, 81.0],
-  ["M9", 179.0, 69.0],
-  ["M9", 179.0, 72.0],
-  ["M9", 179.0, 75.0],
-  ["M9", 179.0, 78.0],
-  ["M9", 179.0, 81.0],
-  ["M9", 171.0, 119.0],
-  ["M9", 171.0, 122.0],
-  ["M9", 171.0, 125.0],
-  ["M9", 171.0, 128.0],
-  ["M9", 171.0, 131.0],
-  ["M9", 175.0, 119.0],
-  ["M9", 175.0, 122.0],
-  ["M9", 175.0, 125.0],
-  ["M9", 175.0, 128.0],
-  ["M9", 175.0, 131.0],
-  ["M9", 179.0, 119.0],
-  ["M9", 179.0, 122.0],
-  ["M9", 179.0, 125.0],
-  ["M9", 179.0, 128.0],
-  ["M9", 179.0, 131.0],
-  ["M9", 171.0, 169.0],
-  ["M9", 171.0, 172.0],
-  ["M9", 171.0, 175.0],
-  ["M9", 171.0, 178.0],
-  ["M9", 171.0, 181.0],
-  ["M9", 175.0, 169.0],
-  ["M9", 175.0, 172.0],
-  ["M9", 175.0, 175.0],
-  ["M9", 175.0, 178.0],
-  ["M9", 175.0, 181.0],
-  ["M9", 179.0, 169.0],
-  ["M9", 179.0, 172.0],
-  ["M9", 179.0, 175.0],
-  ["M9", 179.0, 178.0],
-  ["M9", 179.0, 181.0],
-  ["M9", 171.0, 219.0],
-  ["M9", 171.0, 222.0],
-  ["M9", 171.0, 225.0],
-  ["M9", 171.0, 228.0],
-  ["M9", 171.0, 231.0],
-  ["M9", 175.0, 219.0],
-  ["M9", 175.0, 222.0],
-  ["M9", 175.0, 225.0],
-  ["M9", 175.0, 228.0],
-  ["M9", 175.0, 231.0],
-  ["M9", 179.0, 219.0],
-  ["M9", 179.0, 222.0],
-  ["M9", 179.0, 225.0],
-  ["M9", 179.0, 228.0],
-  ["M9", 179.0, 231.0],
-  ["M9", 171.0, 269.0],
-  ["M9", 171.0, 272.0],
-  ["M9", 171.0, 275.0],
-  ["M9", 171.0, 278.0],
-  ["M9", 171.0, 281.0],
-  ["M9", 175.0, 269.0],
-  ["M9", 175.0, 272.0],
-  ["M9", 175.0, 275.0],
-  ["M9", 175.0, 278.0],
-  ["M9", 175.0, 281.0],
-  ["M9", 179.0, 269.0],
-  ["M9", 179.0, 272.0],
-  ["M9", 179.0, 275.0],
-  ["M9", 179.0, 278.0],
-  ["M9", 179.0, 281.0],
-  ["M9", 171.0, 319.0],
-  ["M9", 171.0, 322.0],
-  ["M9", 171.0, 325.0],
-  ["M9", 171.0, 328.0],
-  ["M9", 171.0, 331.0],
-  ["M9", 175.0, 319.0],
-  ["M9", 175.0, 322.0],
-  ["M9", 175.0, 325.0],
-  ["M9", 175.0, 328.0],
-  ["M9", 175.0, 331.0],
-  ["M9", 179.0, 319.0],
-  ["M9", 179.0, 322.0],
-  ["M9", 179.0, 325.0],
-  ["M9", 179.0, 328.0],
-  ["M9", 179.0, 331.0],
-  ["M9", 171.0, 369.0],
-  ["M9", 171.0, 372.0],
-  ["M9", 171.0, 375.0],
-  ["M9", 171.0, 378.0],
-  ["M9", 171.0, 381.0],
-  ["M9", 175.0, 369.0],
-  ["M9", 175.0, 372.0],
-  ["M9", 175.0, 375.0],
-  ["M9", 175.0, 378.0],
-  ["M9", 175.0, 381.0],
-  ["M9", 179.0, 369.0],
-  ["M9", 179.0, 372.0],
-  ["M9", 179.0, 375.0],
-  ["M9", 179.0, 378.0],
-  ["M9", 179.0, 381.0],
-]

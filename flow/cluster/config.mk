@@ -34,7 +34,7 @@ export MACRO_ROWS_HALO_Y = 1.5
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan.tcl
 export TAPCELL_TCL = $(COMMON_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(CLUSTER_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(COMMON_FLOW_DIR)/supply_pins.tcl
+export POST_PDN_TCL = $(CLUSTER_FLOW_DIR)/grid_check.tcl
 export SUPPLY_PIN_LAYER = M9
 
 # placement

@@ -79,17 +79,20 @@ foreach lane $lanes {
   $lane setPlacementStatus FIRM
 }
 
-# x pins at the middle of the west edge, the row-pointer buffer above them facing the distributor,
-# row sums at the middle of the east edge between the reorder banks, which face the collector
+# x pins at the middle of the west edge, row sums at the middle of the east edge; the row-pointer
+# buffer above the x pins and the reorder banks above and below the row sums, each centred midway
+# between a VDD and a VSS bump of its column (at a multiple of the bump pitch in y), where the
+# nearest bumps of both nets are equally far
 set middle [expr {$die_height / 2}]
 set x_half 14.0
+set sums_half 10.0
+set bump_pitch 50.0
 set pointer [lindex $row_pointers 0]
-set pointer_y [snap [expr {$middle + $x_half + $halo}] $row_height]
+set pointer_y [snap [expr {$middle + $bump_pitch - $pointer_height / 2}] $row_height]
 place_macro -macro_name [$pointer getName] -location [list 0 $pointer_y] -orientation MY
 $pointer setPlacementStatus FIRM
-set sums_half 10.0
-set even_y [snap [expr {$middle + $sums_half + $halo}] $row_height]
-set odd_y [expr {floor(($middle - $sums_half - $halo - $bank_height) / $row_height) * $row_height}]
+set even_y [snap [expr {$middle + $bump_pitch - $bank_height / 2}] $row_height]
+set odd_y [expr {floor(($middle - $bump_pitch - $bank_height / 2) / $row_height) * $row_height}]
 place_macro -macro_name [[lindex $reorder_banks 0] getName] -location [list [expr {$core_x1 - $bank_width}] $even_y] -orientation R0
 place_macro -macro_name [[lindex $reorder_banks 1] getName] -location [list [expr {$core_x1 - $bank_width}] $odd_y] -orientation MX
 foreach bank $reorder_banks {

@@ -7,11 +7,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
-set core_y0 [expr {double([$core yMin]) / $dbu}]
-set core_width [expr {double([$core dx]) / $dbu}]
-set core_height [expr {double([$core dy]) / $dbu}]
 
-# the supply enters only at the bumps, at (25 + 50i, 25 + 50j) um: VDD in even columns i, VSS in odd ones
+# the supply enters only at the bumps, at (25 + 50i, 25 + 50j) um, VDD where i + j is even
+source [file join [file dirname [info script]] bumps.tcl]
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 
 # rails on M1 and M2, joined straight to the M7 straps, which also reach the lanes' M6 pins
@@ -22,20 +20,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 # the stacks' V6 cuts stood 34 nm apart across the M7 strap, and the deck wants 45
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 
-# M8 across at the widest strap and the closest wide spacing of the deck (2 um, 1 um): M8 alone
-# carries the supply sideways from the bump columns, 100 um apart for each net, to the distributor
-# and collector columns 75 um from their nearest VSS and VDD columns
+# M8 and M9 carry no signals: meshes of both nets over the whole die, M8 at the widest strap and
+# the closest wide spacing of the deck (2 um, 1 um), M9 in the bump map's pattern
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
-
-# M9 under each bump column: three straps of the column's net beneath the bump, 4 um apart,
-# since the grid generator dropped straps of one net 3 um apart
-set bump_pitch 50.0
-foreach shift {-4.0 0.0 4.0} {
-  set vdd_offset [expr {$bump_pitch / 2 + $shift - $core_x0}]
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch [expr {2 * $bump_pitch}] -offset $vdd_offset -nets VDD
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch [expr {2 * $bump_pitch}] -offset [expr {$vdd_offset + $bump_pitch}] -nets VSS
-}
+set m9_pitch [expr {2 * ($m9_width + $m9_gap)}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_gap -pitch $m9_pitch \
+  -offset [expr {$m9_first_centre - $core_x0}]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: their M6 pins joined by the M7 straps above them
