@@ -4,38 +4,60 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
-# stronger drivers for the two nets that ran over the 320 ps slew limit at sign-off
-# (load_slew17316/A 427 ps, u_collector._5186_/A3 349 ps at SS): both detour around the
-# crowded edge between the distributor and the lanes, which the repair's estimate did not see
-set upsized [dict create rebuffer2283 BUFx12f_ASAP7_75t_R load_slew15993 BUFx6f_ASAP7_75t_L]
+# parasitics of the routed nets, as the final report extracts them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(RESULTS_DIR)/6_eco_check.spef
+write_spef $eco_spef
+read_spef $eco_spef
 
-# unchanged cells stay where they are
-remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# targets by query: nets within 10% of a slew or capacitance limit, which sign-off's extraction
+# and derate read up to that much worse than the flow's, and hold misses at any corner
+set slew_margin 10
+set cap_margin 10
+report_check_types -max_slew -max_cap -violators
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
+set hold_slack [sta::worst_slack -min]
+puts [format "eco: %d slew and %d capacitance misses, worst hold slack %.4f ns" $slew_count $cap_count $hold_slack]
+
+proc instance_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  return $state
 }
 
+# the repairs on the routed parasitics; a clean database passes through unchanged
+remove_fillers
+set before [instance_state $block]
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {$hold_slack < 0} {
+  repair_timing -hold -hold_margin 0.002
+}
+detailed_placement
+set after [instance_state $block]
 
-# swap the drivers and route their nets again
+set changed {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    lappend changed $name
+  }
+}
+if {[llength $changed] == 0} {
+  puts "eco: nothing to repair"
+  puts "eco: done"
+  exit
+}
+
+# every net of a new, resized or moved cell is routed again
 set touched {}
-dict for {name master_name} $upsized {
+foreach name $changed {
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name"
-  }
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "no master $master_name"
-  }
-  puts "eco: $name [[$inst getMaster] getName] -> $master_name"
-  $inst swapMaster $master
+  puts "eco: $name [lindex [dict get $after $name] 0]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -43,18 +65,13 @@ dict for {name master_name} $upsized {
     }
   }
 }
-detailed_placement
 foreach net [lsort -unique $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  puts "eco: net [$net getName] routed again"
 }
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
+puts "eco: [llength $changed] cells changed, [llength [lsort -unique $touched]] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
