@@ -33,7 +33,7 @@ SIGNOFF_FULL_JOBS ?= 4
 SIGNOFF_DIR := build/signoff
 
 CI_DIR ?= build/ci
-CI_STEPS := bench-lane bench-cluster place-lane eq-lane early-lane early-cluster floorplan-check
+CI_STEPS := bump-sources bench-lane bench-cluster place-lane eq-lane early-lane early-cluster floorplan-check
 
 .PHONY: all synth synth-lane synth-cluster synth-report cell-mix cell-mix-final sdc-check early-lane-synth early-cluster \
         design-check bench-lane bench-cluster eq-lane eq-lane-synth early-lane test ci \
@@ -111,6 +111,14 @@ eq-lane-synth: $(LANE_NETLIST)
 
 early-lane: place-lane
 	$(SIGNOFF) run signoff/spmv_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_PLACED_DEF) --out $(SIGNOFF_DIR)/spmv_lane.early
+
+# the drop analysis's feed points, generated from the cluster's bump map; the committed copy must match
+BUMP_SOURCES := signoff/spmv_cluster.bumps.toml
+.PHONY: bump-sources
+bump-sources:
+	mkdir -p $(SYNTH_DIR)
+	tclsh scripts/bump_sources.tcl 200 400 $(SYNTH_DIR)/bumps.toml
+	cmp $(SYNTH_DIR)/bumps.toml $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) differs from the bump map: run tclsh scripts/bump_sources.tcl 200 400 $(BUMP_SOURCES)"; exit 1; }
 
 # continuous integration: every step runs, and the run fails if one of them fails
 test ci:
@@ -240,3 +248,16 @@ ir-spec:
 	  --cluster-power $(IR_CLUSTER_POWER) --lane-power $(IR_LANE_POWER) --config signoff/spmv_cluster.toml \
 	  --limits signoff/spmv_cluster.limits.toml signoff/spmv_lane.limits.toml --supply-volts 0.7 \
 	  --work $(CHECKS_DIR)/ir_spec --openroad '$(CHECK_IR)'
+
+# drop maps of each level and rail from its whole sign-off run, coloured from no drop to the level's limit
+DROP_MAP_DIR ?= $(CHECKS_DIR)/drop_map
+drop_map = python3 scripts/drop_map.py --voltage $(SIGNOFF_DIR)/$(1)/ir/$(2).voltage.csv --net $(2) \
+  --supply-volts 0.7 --scale-pct $(3) --pixels-per-um $(4) --out $(DROP_MAP_DIR)/$(1)_$(2).png
+
+.PHONY: drop-map
+drop-map:
+	mkdir -p $(DROP_MAP_DIR)
+	$(call drop_map,spmv_lane,VDD,0.8,2)
+	$(call drop_map,spmv_lane,VSS,0.8,2)
+	$(call drop_map,spmv_cluster,VDD,1.6,1)
+	$(call drop_map,spmv_cluster,VSS,1.6,1)
