@@ -31,9 +31,9 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC) \
 	CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_SDC=$(CLUSTER_SDC) \
 	LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_RESULTS)/6_final.gds \
-	-o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc
+	-o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc $(addprefix -o ,$(call stage_sources,$(1)))
 
-# inputs that the stock flow does not track, by the first stage that reads them
+# inputs of the stages, by the first stage that reads them, compared by content
 lane_stage_inputs = \
 	2_1_floorplan:$(FLOW_SCRIPTS)/lane/config.mk,$(FLOW_SCRIPTS)/lane/floorplan.tcl,$(FLOW_SCRIPTS)/common/scan.tcl \
 	2_3_floorplan_tapcell:$(FLOW_SCRIPTS)/common/tapcell.tcl \
@@ -49,25 +49,37 @@ cluster_stage_inputs = \
 	3_1_place_gp_skip_io:$(FLOW_SCRIPTS)/common/scan.tcl \
 	3_3_place_gp:$(FLOW_SCRIPTS)/common/global_place.tcl \
 	3_5_place_dp:$(FLOW_SCRIPTS)/common/placed.tcl \
-	4_1_cts:$(FLOW_SCRIPTS)/common/cts_setup.tcl,$(FLOW_SCRIPTS)/common/cts.tcl,$(CLUSTER_SDC)
+	4_1_cts:$(FLOW_SCRIPTS)/common/cts_setup.tcl,$(FLOW_SCRIPTS)/common/cts.tcl,$(CLUSTER_SDC) \
+	6_report:$(FLOW_SCRIPTS)/common/final_report.tcl
 
-# netlist and constraints in, and each stage older than what it reads out, so that the
-# stock flow goes on from there: $(1) results folder, $(2) netlist, $(3) constraints, $(4) inputs
+# a level's inputs outside the build, which the stock flow would otherwise run again by their dates: $(1) level
+comma := ,
+stage_sources = $(sort $(filter-out $(FLOW_BUILD)/%,$(subst $(comma), ,$(foreach entry,$($(1)_stage_inputs),$(word 2,$(subst :, ,$(entry)))))))
+
+# netlist and constraints in, and each stage whose inputs' contents differ from the sums kept in .inputs
+# taken out, so that the stock flow runs it and those after it again. A stage's sums are kept once its
+# database is newer than them, and a database without sums is taken as made from the inputs as they
+# stand: $(1) results folder, $(2) netlist, $(3) constraints, $(4) inputs
 define flow_prepare
-	mkdir -p $(1)
+	mkdir -p $(1)/.inputs
 	cmp -s $(2) $(1)/1_2_yosys.v || cp $(2) $(1)/1_2_yosys.v
 	cmp -s $(3) $(1)/1_2_yosys.sdc || cp $(3) $(1)/1_2_yosys.sdc
 	if [ -f $(1)/1_synth.odb ] && [ $(1)/1_2_yosys.v -nt $(1)/1_synth.odb -o $(1)/1_2_yosys.sdc -nt $(1)/1_synth.odb ]; then \
 	  rm -f $(1)/1_synth.odb; \
 	fi
 	for entry in $(4); do \
-	  stage=$${entry%%:*}; \
-	  for input in $$(echo $${entry#*:} | tr , ' '); do \
-	    if [ -f $(1)/$$stage.odb ] && [ $$input -nt $(1)/$$stage.odb ]; then \
-	      echo "$$input changed: $$stage runs again"; \
-	      rm -f $(1)/$$stage.odb; \
-	    fi; \
-	  done; \
+	  stage=$${entry%%:*}; sums=$(1)/.inputs/$$stage.sha256; \
+	  case $$stage in 6_report) made=$(subst /results/,/logs/,$(1))/$$stage.log;; *) made=$(1)/$$stage.odb;; esac; \
+	  now=$$(for input in $$(echo $${entry#*:} | tr , ' '); do sha256sum < $$input || exit 1; done) || exit 1; \
+	  if [ -f $$sums.next ] && [ $$made -nt $$sums.next ]; then mv $$sums.next $$sums; fi; \
+	  if [ ! -f $$made ]; then \
+	    echo "$$now" > $$sums.next; \
+	  elif [ ! -f $$sums ]; then \
+	    echo "$$now" > $$sums; \
+	  elif [ "$$now" != "$$(cat $$sums)" ]; then \
+	    echo "$$stage: inputs changed, runs again"; \
+	    rm $$made; echo "$$now" > $$sums.next; \
+	  fi; \
 	done
 endef
 
@@ -89,14 +101,17 @@ define flow_gds
 endef
 
 # ECO on the routed database, which writes the final views again: once after each final report,
-# or when the ECO script changes: $(1) level, $(2) results folder, $(3) ECO script
+# or when the ECO script's content differs from the sum kept when it last ran: $(1) level,
+# $(2) results folder, $(3) ECO script
 define flow_eco
 	eco_log=$(FLOW_BUILD)/$(1)/logs/asap7/$$(basename $$(dirname $(2)))/base/6_eco.log; \
 	report_log=$(FLOW_BUILD)/$(1)/logs/asap7/$$(basename $$(dirname $(2)))/base/6_report.log; \
-	if [ ! -f $$eco_log ] || [ $$report_log -nt $$eco_log ] || [ $(3) -nt $$eco_log ]; then \
+	sums=$(2)/.inputs/6_eco.sha256; now=$$(sha256sum < $(3)) || exit 1; \
+	if [ ! -f $$eco_log ] || [ $$report_log -nt $$eco_log ] || { [ -f $$sums ] && [ "$$now" != "$$(cat $$sums)" ]; }; then \
 	  $(call flow_make,$(1),$(2)) RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=6_eco run; \
 	  grep -q '^eco: done' $$eco_log || { rm -f $$eco_log; exit 1; }; \
-	fi
+	fi; \
+	mkdir -p $(2)/.inputs && echo "$$now" > $$sums
 endef
 
 # a level's via cells take its name, so that the GDS merge of the level above keeps them apart from its own
