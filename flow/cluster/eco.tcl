@@ -12,15 +12,17 @@ set eco_spef $::env(RESULTS_DIR)/6_eco_check.spef
 write_spef $eco_spef
 read_spef $eco_spef
 
-# targets by query: nets within 10% of a slew or capacitance limit, which sign-off's extraction
-# and derate read up to that much worse than the flow's, and hold misses at any corner
-set slew_margin 10
-set cap_margin 10
+# targets by query: nets over a slew or capacitance limit, and hold misses at any corner
 report_check_types -max_slew -max_cap -violators
 set slew_count [sta::max_slew_violation_count]
 set cap_count [sta::max_capacitance_violation_count]
 set hold_slack [sta::worst_slack -min]
-puts [format "eco: %d slew and %d capacitance misses, worst hold slack %.4f ns" $slew_count $cap_count $hold_slack]
+puts [format "eco: %d slew and %d capacitance misses, worst hold slack %.2f ps" $slew_count $cap_count $hold_slack]
+if {$slew_count == 0 && $cap_count == 0 && $hold_slack >= 0} {
+  puts "eco: nothing to repair"
+  puts "eco: done"
+  exit
+}
 
 proc instance_state {block} {
   set state [dict create]
@@ -30,15 +32,33 @@ proc instance_state {block} {
   return $state
 }
 
-# the repairs on the routed parasitics; a clean database passes through unchanged
+# the repairs on the routed parasitics; cells in place stay there, and only new and resized ones
+# are legalized
 remove_fillers
 set before [instance_state $block]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {$slew_count > 0 || $cap_count > 0} {
+  repair_design
+}
 if {$hold_slack < 0} {
-  repair_timing -hold -hold_margin 0.002
+  repair_timing -hold -hold_margin 2
+}
+foreach inst $held {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 set after [instance_state $block]
 
 set changed {}
@@ -46,11 +66,6 @@ dict for {name state} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
     lappend changed $name
   }
-}
-if {[llength $changed] == 0} {
-  puts "eco: nothing to repair"
-  puts "eco: done"
-  exit
 }
 
 # every net of a new, resized or moved cell is routed again
