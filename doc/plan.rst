@@ -465,8 +465,8 @@ Top
 The four lanes are stacked north to south with channels of at most 10 um. The distributor and
 the row-pointer buffer form a column on the west side, the collector and the reorder buffers a
 column on the east side, and the register block, the BIST controller and the test pins a band
-along the north edge. The row-pointer buffer stands against the west edge above the x pins with
-its pins facing east. The two reorder banks stand against the east edge above and below the
+along the north edge. The row-pointer buffer stands against the west edge between the nonzero
+pins of lanes 0 and 1 with its pins facing east. The two reorder banks stand against the east edge above and below the
 row-sum pins with their pins facing west.
 
 Nonzero pins of slot k (its 128 data bits and ``nz_keep[k]``) lie on the west edge level with
@@ -528,8 +528,10 @@ west column and the two reorder banks in the east column are centred in y midway
 bump and a VSS bump of their column, at a multiple of 50 um, so that neither net's nearest bump
 is farther than the other's (about 32 um from the row-pointer buffer's centre, which stands
 against the west edge 21 um from its column, and about 30 um from the banks' centres). The
-row-pointer buffer is centred at y = 250 um, above the x pins, and the reorder banks at
-y = 250 um and y = 150 um, above and below the row-sum pins.
+row-pointer buffer is centred at y = 300 um, on the west edge between the nonzero pins of lanes 0
+and 1, and the reorder banks at y = 250 um and y = 150 um, above and below the row-sum pins. At
+y = 250 um the row-pointer buffer covered lane 1's nonzero pins, and global routing overflowed
+in the west column around it.
 
 The grid script derives the straps from the bump map, and a check after the grid stage finds,
 under every pad, the straps of the pad's net where the bump map places them, at least three; the

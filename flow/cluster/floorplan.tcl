@@ -80,7 +80,7 @@ foreach lane $lanes {
 }
 
 # x pins at the middle of the west edge, row sums at the middle of the east edge; the row-pointer
-# buffer above the x pins and the reorder banks above and below the row sums, each centred midway
+# buffer above lane 1's nonzero pins and the reorder banks above and below the row sums, each centred midway
 # between a VDD and a VSS bump of its column (at a multiple of the bump pitch in y), where the
 # nearest bumps of both nets are equally far
 set middle [expr {$die_height / 2}]
@@ -88,7 +88,9 @@ set x_half 14.0
 set sums_half 10.0
 set bump_pitch 50.0
 set pointer [lindex $row_pointers 0]
-set pointer_y [snap [expr {$middle + $bump_pitch - $pointer_height / 2}] $row_height]
+# the row-pointer buffer stands against the west edge, so it must also clear lane 1's nonzero pins,
+# which end 3 um below that lane's top
+set pointer_y [snap [expr {$middle + 2 * $bump_pitch - $pointer_height / 2}] $row_height]
 place_macro -macro_name [$pointer getName] -location [list 0 $pointer_y] -orientation MY
 $pointer setPlacementStatus FIRM
 set even_y [snap [expr {$middle + $bump_pitch - $bank_height / 2}] $row_height]
