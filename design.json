@@ -47,10 +47,10 @@
       "+test=passes",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=latency_random +seed=1 +seeds=4",
       "+test=errors",
       "+test=registers",
       "+test=reset",
-      "+test=handshake",
       "+test=bist",
       "+test=bist_stuck +stuck_macro=u_pointer_buffer +bist_expect=100000",
       "+test=bist_stuck +stuck_macro=u_psum +bist_expect=84210"

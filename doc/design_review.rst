@@ -59,7 +59,7 @@ largest row_latency_cycles of all runs is 51, in ``+test=short``.
        it is low, an outstanding request is abandoned, and after the reset the core side takes
        only a new request.
      - ``+test=reset`` with each reset alone in mid-traffic and an access right after it
-       (passes), and ``+test=handshake`` with each reset swept across a core-side access
+       (passes), and ``+test=registers``, which ends with each reset swept across a core-side access
        (passes)
    * - 5
      - The row-pointer buffer takes two pointers a cycle, so a beat of 16 pointers took 8

@@ -1393,6 +1393,176 @@ module tb_spmv_cluster;
     report_latency();
   endtask
 
+  // one pass in which rows token_row to token_row + 31 are empty and final, so that two pointer beats
+  // of 16 tokens each come in among the nonzero beats; the stream sends the first of them as soon as
+  // the window rule lets its 16 tokens in, right behind rows of count nonzeros that hold the pacing
+  // count at its limit, the last four of them rows of tail_count
+  function automatic spmv_block midpass_token_block(int block_row, int token_row, int count, int tail_count, int segment);
+    spmv_block block;
+    block = new(block_row);
+    for (int offset = 0; offset < BLOCK_ROWS; offset++) begin
+      if (offset >= token_row - LANES && offset < token_row) begin
+        add_row(block, offset, tail_count, 0, segment);
+      end else if (offset < token_row || offset >= token_row + 32) begin
+        add_row(block, offset, count, 0, segment);
+      end
+    end
+    block.add_pass(segment, 0, BLOCK_ROWS - 1);
+    return block;
+  endfunction
+
+  // the first pointer beat with tokens in a pass, and the beat behind it, are taken before the port
+  // counts their tokens; here both bring 16 tokens in the middle of a pass at the pacing limit
+  task automatic run_midpass_tokens(int block_row);
+    spmv_stream work;
+    restart_random();
+    work = new_stream();
+    expect_read(ADDRESS_WINDOW, 32'(WINDOW_RESET), "WINDOW reset value");
+    expect_read(ADDRESS_PACE, PACE_RESET, "PACE reset value");
+    work.add_block(midpass_token_block(block_row, 64, 1, 1, 30));
+    work.add_block(midpass_token_block(block_row + BLOCK_ROWS, 64, 1, 32, 31));
+    work.add_block(midpass_token_block(block_row + 2 * BLOCK_ROWS, 128, 2, 16, 32));
+    work.add_block(midpass_token_block(block_row + 3 * BLOCK_ROWS, 208, 4, 64, 33));
+    work.add_block(midpass_token_block(block_row + 4 * BLOCK_ROWS, 96, 8, 8, 34));
+    $display("midpass_tokens: first row %0d, %0d blocks, %0d passes, %0d nonzeros, %0d nz beats", block_row, work.blocks, work.passes,
+             work.records, work.nz.size());
+    run_stream(work, 3000);
+    expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the mid-pass token stream");
+    for (int index = 0; index < work.blocks; index++) begin
+      if (block_latency.exists(stream_first_block + index)) begin
+        $display("midpass_tokens: block %0d (first row %0d) reaches %0d cycles", index, block_first_row[stream_first_block + index],
+                 block_latency[stream_first_block + index]);
+      end
+    end
+  endtask
+
+  // rows of 0 to 96 nonzeros in row groups, each group covered by one pass for each of its segments:
+  // runs of empty rows, groups of up to 64 rows over one segment, whose pointer beats come in among
+  // their nonzero beats, and groups of up to 16 rows over two or three segments, where a long row
+  // can hold all its nonzeros in the last pass, behind rows that are final in the earlier ones
+  function automatic int latency_row_count();
+    int shape;
+    shape = random.below(100);
+    if (shape < 12) begin
+      return 0;
+    end else if (shape < 45) begin
+      return random.range(1, 3);
+    end else if (shape < 75) begin
+      return random.range(4, 16);
+    end else if (shape < 95) begin
+      return random.range(17, 64);
+    end
+    return random.range(65, 96);
+  endfunction
+
+  function automatic spmv_block random_latency_block(int block_row, int segment_base);
+    spmv_block block;
+    int group_first;
+    block = new(block_row);
+    group_first = 0;
+    while (group_first < BLOCK_ROWS) begin
+      int group_last;
+      int segments;
+      int late_row;
+      bit empty_run;
+      int shape;
+      bit exact;
+      shape = random.below(100);
+      empty_run = shape < 12;
+      if (empty_run) begin
+        group_last = group_first + random.range(1, 40) - 1;
+        segments = 1;
+      end else if (shape < 55) begin
+        group_last = group_first + random.range(8, 64) - 1;
+        segments = 1;
+      end else begin
+        group_last = group_first + random.range(4, 16) - 1;
+        segments = random.range(2, 3);
+      end
+      if (group_last >= BLOCK_ROWS) begin
+        group_last = BLOCK_ROWS - 1;
+      end
+      late_row = segments > 1 && random.chance(60) ? random.range(group_first, group_last) : -1;
+      exact = !random.chance(20);
+      for (int offset = group_first; offset <= group_last; offset++) begin
+        int count;
+        count = empty_run ? 0 : latency_row_count();
+        if (offset == late_row) begin
+          count = random.range(32, 96);
+        end
+        for (int index = 0; index < count; index++) begin
+          int segment;
+          if (offset == late_row) begin
+            segment = segments - 1;
+          end else if (late_row >= 0) begin
+            segment = random.below(segments - 1);
+          end else begin
+            segment = random.below(segments);
+          end
+          segment = segment_base + segment;
+          if (exact) begin
+            block.add(offset, SEGMENT_COLUMNS * segment + random.below(SEGMENT_COLUMNS), grid_value(random));
+          end else begin
+            block.add(offset, SEGMENT_COLUMNS * (RANDOM_SEGMENT + segment) + random.below(SEGMENT_COLUMNS), random_value(random), 1'b0);
+          end
+        end
+      end
+
+      for (int segment = 0; segment < segments; segment++) begin
+        block.add_pass((exact ? 0 : RANDOM_SEGMENT) + segment_base + segment, group_first, group_last);
+      end
+      group_first = group_last + 1;
+    end
+    return block;
+  endfunction
+
+  // two multiplies back to back for each of +seeds= seeds from +seed=, registers at their reset
+  // values, rs_ready held high, and beats offered with gaps in every other seed
+  task automatic test_latency_random();
+    int seeds;
+    if (!$value$plusargs("seeds=%d", seeds)) begin
+      seeds = 1;
+    end
+    latency_check = 1'b1;
+    run_midpass_tokens(0);
+    for (int index = 0; index < seeds; index++) begin
+      spmv_stream work;
+      int first_block;
+      int largest;
+      random = new(64'(seed + index) * 64'd1000003 + 64'd17);
+      work = new_stream();
+      nz_stall_percent = index % 2 == 1 ? 15 : 0;
+      x_stall_percent = nz_stall_percent;
+      for (int block = 0; block < 3; block++) begin
+        work.add_block(random_latency_block(BLOCK_ROWS * block, 40 * (seed + index) + 4 * block));
+      end
+      for (int block = 0; block < 2; block++) begin
+        work.add_block(random_latency_block(BLOCK_ROWS * block, 40 * (seed + index) + 20 + 4 * block));
+      end
+      $display("latency_random: seed %0d, %0d blocks, %0d passes, %0d nonzeros, %0d nz beats", seed + index, work.blocks, work.passes,
+               work.records, work.nz.size());
+      expect_read(ADDRESS_WINDOW, 32'(WINDOW_RESET), "WINDOW reset value");
+      first_block = blocks_loaded;
+      run_stream(work, 3000);
+      expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the random latency stream");
+      largest = 0;
+      for (int block = first_block; block < blocks_loaded; block++) begin
+        if (block_latency.exists(block) && block_latency[block] > largest) begin
+          largest = block_latency[block];
+        end
+      end
+      $display("latency_random: seed %0d reaches %0d cycles", seed + index, largest);
+    end
+    $display("latency_random: %0d sums checked within the bound of any summation order", inexact_rows);
+    report_latency();
+  endtask
+
+  task automatic test_midpass_tokens();
+    latency_check = 1'b1;
+    run_midpass_tokens(0);
+    report_latency();
+  endtask
+
   // core reset at its minimum length, the next stream on the ports in the first cycle after it
   task automatic core_reset_with(spmv_stream next, bit judge = 1'b1);
     realtime start;
@@ -2214,8 +2384,13 @@ module tb_spmv_cluster;
       "random": test_random();
       "empty_rows": test_empty_rows();
       "late_long": test_late_long();
+      "midpass_tokens": test_midpass_tokens();
+      "latency_random": test_latency_random();
       "errors": test_errors();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_handshake();
+      end
       "reset": test_reset();
       "handshake": test_handshake();
       "bist": test_bist();
