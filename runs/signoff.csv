@@ -27,7 +27,7 @@ spmv_lane,excepted_endpoints,0
 spmv_lane,exceptions,7
 spmv_lane,hold_slack_ns,0.00903
 spmv_lane,period_ns,1.25
-spmv_lane,power_mw,32.6281
+spmv_lane,power_mw,29.3281
 spmv_lane,setup_slack_ns,0.157364
 spmv_lane,synth_cells,24158
 spmv_lane,timed_endpoints,32664
