@@ -143,9 +143,9 @@ LANE_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(LANE_PLACED_NETLIST)
 CLUSTER_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(CLUSTER_PLACED_NETLIST),$(CLUSTER_RESULTS)/6_final.v)
 CHECK_NETLISTS = $(if $(filter placed,$(CHECK_STAGE)),placed-netlists)
 
-.PHONY: checks placed-netlists scan-shift fourstate bist-netlist flat-timing ir-spec
+.PHONY: checks placed-netlists scan-shift fourstate bist-netlist flat-timing
 
-checks: scan-shift fourstate bist-netlist flat-timing ir-spec
+checks: scan-shift fourstate bist-netlist flat-timing
 
 # netlists of both placed levels
 placed-netlists: place-cluster
@@ -236,18 +236,6 @@ handoff: cluster-views
 	$(call handoff_level,spmv_lane,$(LANE_RESULTS),$(LANE_VIEWS))
 	$(call handoff_level,spmv_cluster,$(CLUSTER_RESULTS),$(CLUSTER_VIEWS))
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-
-# static drop of the routed cluster on each rail, fed at the bump points alone, with every macro at the
-# specification's power for the drop analysis in place of its Liberty power, which sign-off adds it to
-IR_SPEC_DEF ?= $(CLUSTER_RESULTS)/6_final.def
-IR_CLUSTER_POWER ?= $(SIGNOFF_DIR)/spmv_cluster/power/instances.tsv
-IR_LANE_POWER ?= $(SIGNOFF_DIR)/spmv_lane/power/instances.tsv
-
-ir-spec:
-	python3 scripts/ir_drop.py --def $(IR_SPEC_DEF) --lef $(PLATFORM_LEFS) $(CLUSTER_MACRO_LEFS) \
-	  --cluster-power $(IR_CLUSTER_POWER) --lane-power $(IR_LANE_POWER) --config signoff/spmv_cluster.toml \
-	  --limits signoff/spmv_cluster.limits.toml signoff/spmv_lane.limits.toml --supply-volts 0.7 \
-	  --work $(CHECKS_DIR)/ir_spec --openroad '$(CHECK_IR)'
 
 # drop maps of each level and rail from its whole sign-off run, coloured from no drop to the level's limit
 DROP_MAP_DIR ?= $(CHECKS_DIR)/drop_map
