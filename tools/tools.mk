@@ -69,5 +69,3 @@ endef
 CHECK_SIMULATE = $(POPPY) sim -nospecify --threads 4 --seed 1 -f {files} --top {top} {plusargs}
 # the project's own checks: one timing session of a Tcl script in OpenROAD's commands
 CHECK_TIMING = $(LAYPNR) -no_init -exit -threads 4
-# the project's own checks: the command that runs the drop analysis script, one session a rail
-CHECK_IR = $(LAYPNR)
