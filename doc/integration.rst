@@ -92,19 +92,41 @@ Power
 -----
 
 The cluster has one supply, VDD and VSS, which enters only at bumps. Bump centres lie at
-(25 + 50i, 25 + 50j) um from the cluster's lower left corner, VDD in even columns i and VSS in
-odd ones. The cluster's power pins are its M9 straps, which run north to south under the bump
-columns. The bumps and their connection down to M9 belong to the chip.
+(25 + 50i, 25 + 50j) um from the cluster's lower left corner, with i = 0 to 3 and j = 0 to 7, and
+each bump site is a 16 um square. VDD is at the sites where i + j is even and VSS where it is odd,
+so every bump column carries both nets in turn.
+
+=== ========= ========= ========= =========
+j   i = 0     i = 1     i = 2     i = 3
+=== ========= ========= ========= =========
+7   VSS       VDD       VSS       VDD
+6   VDD       VSS       VDD       VSS
+5   VSS       VDD       VSS       VDD
+4   VDD       VSS       VDD       VSS
+3   VSS       VDD       VSS       VDD
+2   VDD       VSS       VDD       VSS
+1   VSS       VDD       VSS       VDD
+0   VDD       VSS       VDD       VSS
+=== ========= ========= ========= =========
+
+The cluster's power pins are its M9 straps, 1.5 um wide and alternating VDD and VSS at a 2.5 um
+pitch over the whole die, the first VDD strap centred 1.25 um from the west edge. Each bump site
+covers three straps of its own net and three of the other, and must connect to its own net's
+three only. The cluster ends at M9, and the pads, the V9 cuts and the bumps belong to the chip.
+The bump map is ``flow/cluster/bumps.tcl``, from which the grid script draws the straps and
+``scripts/bump_sources.tcl`` writes the feed points of the sign-off drop analysis.
+
+A cluster must be placed at an origin whose x and y are multiples of 50 um with (x + y) / 50 um
+even, in orientation R0 or R180, on a chip bump map that alternates the nets in the same
+checkerboard. A cluster mirrored in x or y, or placed at an odd sum, puts every bump of one net on
+the other net's straps.
 
 Static IR drop is at most 0.8% of the supply in the lane and 1.6% at the cluster level at the
 power of the sustained dense-band workload, which together keep the drop within 3% at 1.25 times
-that power. These figures count from the M9 straps under the bumps. The SRAM macros count with
-2.6 mW per 64x256, 1.8 mW per 256x64 and 1.1 mW per 128x64 at 800 MHz, so the IR results are
-estimates. The sign-off command adds these figures to the power that each macro's Liberty view
-gives, and ``make ir-spec`` counts the macros at these figures alone. On the routed levels the
-lane drops 0.41% by the sign-off command, and the cluster 0.70% on VDD and 0.82% on VSS by
-``make ir-spec`` (1.56% and 1.99% by the sign-off command). The run record is
-``runs/14_cluster_whole_run.rst``.
+that power. These figures count from the M9 straps under the bumps. Each SRAM macro counts with
+at least the specification's power for the drop analysis (2.6 mW per 64x256, 1.8 mW per 256x64,
+1.1 mW per 128x64 at 800 MHz), so the drop figures are estimates. The figures of the routed
+levels are in the README and in the cluster's run record.
 
 Scan
 ----
