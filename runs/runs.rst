@@ -28,3 +28,7 @@ the first column.
    14_cluster_whole_run.rst, cluster, sign-off, +61.6, 0, +1.7 ps, n/a, 0, "6,446 um2, 73.2%"
    14_cluster_whole_run.rst, lane, signed off, +157.4, 0, +9.0 ps (FF), n/a, 0, "4,519 um2, 68.0%"
    15_cluster_slew_eco.rst, cluster, sign-off after ECO, +61.6, 0, +1.7 ps, n/a, 0, "6,447 um2, 73.2%"
+   16_latency_runs.rst, cluster, testbench, n/a, n/a, n/a, n/a, n/a, n/a
+   17_cluster_bump_grid.rst, cluster, global route (macro over pins), n/a, n/a, n/a, "3,299 edges", n/a, n/a
+   17_cluster_bump_grid.rst, cluster, sign-off, +2.9, 0, +4.8 ps (FF), n/a, 0, "6,189 um2, 72.9%"
+   17_cluster_bump_grid.rst, lane, sign-off (record failed), +157.4, 0, +9.0 ps (FF), n/a, 0, "4,519 um2, 68.0%"

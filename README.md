@@ -11,46 +11,61 @@ AHB-Lite register block and a memory BIST controller, 23 SRAM macros in all. The
 
 ## Status
 
-The design is not signed off. The lane `spmv_lane` is: its whole `signoff` run on the current
-RTL and GDS gave SIGNOFF PASS. The cluster `spmv_cluster`, after an ECO that upsized the drivers
-of two nets over the slew limit, gave SIGNOFF OPEN in its whole run: 28 checks passed, among them
-timing in every mode and corner, slew, DRC, LVS, gate-level simulation, the level check against
-the lane's run, the bench goals, coverage and mutants (`runs/15_cluster_slew_eco.rst`). One item
-is open, listed in `signoff/pending`:
+The design is not signed off. Three items are open, and `signoff/pending` lists each with its
+figure.
 
-- IR drop. The sign-off command adds the specification's macro power for the drop analysis to
-  each macro's own Liberty power, which counts the macros several times over, and reads VSS
-  1.99% against the top's 1.6% share (VDD 1.56%). `make ir-spec`, with the macros at the
-  specification's figures, stands in for this item and reads 0.70% VDD and 0.82% VSS
-  (`runs/13_cluster_grid_and_drop.rst`).
+- Row latency. A random latency run without backpressure, opened by a stream of 32 empty-row
+  tokens taken in the middle of a pass, reaches 71 cycles against the 56-cycle target, and 69 for
+  a pass of empty rows taken while the previous pass's rows are in flight. The distributor takes
+  two pointer beats before its token hold counts their tokens. The RTL is not yet changed; the run
+  stays in the bench as a failing run (`runs/16_latency_runs.rst`).
+- The lane's whole run on the current RTL and GDS failed only its `record` item, because the
+  changed limits no longer add macro power to the 128x64 register files and its power fell from
+  32.6 to 29.3 mW; the figure has been recorded since. The cluster's `levels` item needs that
+  whole run to pass, so the cluster cannot pass until the lane is run again.
+- The cluster's whole run on the new checkerboard grid passes the drop analysis (VSS 0.98%, VDD
+  0.88% against 1.6%), timing in every mode and corner, slew with no ECO, LVS and the level of
+  placement, routing and power; its bench, coverage, mutants and gate-level items are open on the
+  latency run above, and its `levels` item on the lane's run (`runs/17_cluster_bump_grid.rst`).
+  Its verdict is SIGNOFF FAIL: 24 checks passed; bench is open; coverage, mutants and gatesim
+  fail on the latency run (listed since); levels fails on the lane's run; record fails because
+  the new layout moved its figures (setup slack 61.6 to 2.9 ps, power 149.9 to 135.6 mW), which
+  the next whole run records.
 
-The RTL is frozen at the commit that `doc/plan.rst` names; the one change since, in the
-distributor, has its reason in `runs/12_empty_row_latency.rst`. `make signoff` has not yet been
-run end to end from a clean checkout; each of its parts has been run on this build.
+`make signoff` has not yet been run end to end from a clean checkout; each of its parts has been
+run on this build. The RTL is frozen at the commit that `doc/plan.rst` names; the one change
+since, in the distributor, has its reason in `runs/12_empty_row_latency.rst`.
 
 ## Targets and results
 
 The lane's figures are from its whole run `build/signoff/spmv_lane`, the cluster's from its whole
-run `build/signoff/spmv_cluster`, both on the RTL of commit b16dba7 and the testbench of commit
-e35ecad, with the cluster's grid of commit e09122b and its ECO of commit c337321. The bench figures are from `+test=workload`
-and the largest over every latency-checked run of `design.json`.
+run `build/signoff/spmv_cluster`, both on the RTL of commit b16dba7, with the cluster's layout of
+commit ca65c40 (checkerboard bump map and grid, macro positions, ECO by query). The bench
+figures are from `+test=workload` and the largest over every latency-checked run that passes.
 
 | Target | Limit | Lane | Cluster | Source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +157.4 ps | +61.6 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
-| hold at FF | >= 0 | +9.0 ps | +1.7 ps | whole sign-off runs |
-| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +50.6 ps at SS, hold +1.2 ps at FF, func and mbist | `make flat-timing`, sign-off parasitics |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +157.4 ps | +2.9 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
+| hold at FF | >= 0 | +9.0 ps | +4.8 ps | whole sign-off runs |
 | uncertainty, port budgets | 40/10 ps; 560, 500, 1,000 ps | in the SDC, `sdc` check passes | same | whole sign-off runs |
-| slew | 320 ps | met | met after the ECO (7 pins over, worst 427 ps, before it) | sign-off `electrical` |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met, with no ECO (the ECO stage found nothing to repair) | sign-off `electrical` |
 | throughput, dense-band workload | 4.0 nonzeros a cycle | | 4.0000 (stream 3.9485) | bench `+test=workload` |
-| row latency without backpressure | 56 cycles | | 55 largest (late long row), 46 in the workload | bench, every latency-checked run |
+| row latency without backpressure | 56 cycles | | 55 in the runs that pass, 71 in the random latency run (open) | bench, every latency-checked run |
 | slot compare and select | one cycle | one cycle by design | | `runs/01_first_placement.rst` |
-| SLVT share of cells | at most 28% | 1.5% | 18.3% | `make cell-mix-final`, routed netlists |
-| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.41% | 1.99% VSS, 1.56% VDD by the sign-off command (open, see Status); 0.70% VDD, 0.82% VSS by `make ir-spec` | sign-off `ir`, `make ir-spec` |
+| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.41% (VSS) | 0.98% VSS, 0.88% VDD, at the row-pointer buffer | sign-off `ir` |
+| the same at 1.25 times that power | 3% for both levels together | 0.51% | 1.22% VSS, 1.10% VDD; 1.73% for both levels | scaled, static drop is linear |
+| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +1.9 ps at SS (reset pipeline to lane 1), hold +4.5 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
 | memory BIST on all 23 macros, final netlist | passes | | passes, done after 5,133 cycles, each stuck macro found | `make bist-netlist` |
-| scan shift, 20 chains at 10 ns | passes | 4 chains | 20 chains, 26,064 scan flops | `make scan-shift` |
-| DRC and LVS | clean | clean, passes | clean, passes | whole sign-off runs |
+| scan shift, 20 chains at 10 ns; four-state | passes | 4 chains; passes | 20 chains; passes | `make scan-shift`, `make fourstate` |
+| DRC and LVS | clean | clean, passes | clean, LVS passes | whole sign-off runs |
+| outline | 12,500 to 12,600 um2; 79,900 to 80,100 um2 | 12,549 um2 | 80,000 um2 | sign-off `goals` |
 | cells | 25,000 and 13,000 estimated | 24,158 | 25,607 of its own | synthesis |
+
+The drop figures rest on the specification's macro power and on typical-only SRAM views, so they
+are estimates. The cluster's figures count the lanes at their own run's 29.3 mW each, 135.8 mW in
+all. Drop maps of the cluster (worst drop red at the 1.6% share):
+<img src="doc/images/spmv_cluster_drop_VSS.png" alt="VSS drop map of the cluster" width="100">
+<img src="doc/images/spmv_cluster_drop_VDD.png" alt="VDD drop map of the cluster" width="100">
 
 ## Building and testing
 
@@ -65,7 +80,8 @@ and the `signoff` command, which is the project's sign-off. Build outputs go to 
 | `make synth` | synthesis of both levels |
 | `make route-cluster` | the lane and its views, then the cluster, to GDS |
 | `make handoff` | GDS, database, DEF, netlist, SPEF, LEF, Liberty and SDC of both levels in `build/handoff` |
-| `make checks` | the project's own checks: scan shift through all 20 chains, four-state simulation, BIST on the final netlist, flat timing of the cluster with its lanes, IR drop at the specification's macro power |
+| `make checks` | the project's own checks: scan shift through all 20 chains, four-state simulation, BIST on the final netlist, flat timing of the cluster with its lanes |
+| `make drop-map` | drop maps of each level and rail from the whole sign-off runs |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` runs and the project's own checks |
 
 `.ci/run` installs what CI needs and calls `make test`.
