@@ -185,7 +185,12 @@ largest row_latency_cycles of all runs is 51, in ``+test=short``.
      - None. W stays 16 at reset, because a pointer beat of 16 empty final rows needs a window
        of 16 for its tokens. The case proved shorter than the count, because the top-level part
        of the path takes 4 to 6 cycles against its budget of 9.
-     - ``+test=late_long`` and ``+test=short``, row_latency_cycles 55
+     - ``+test=late_long`` and ``+test=short``, row_latency_cycles 55. The directed mid-pass
+       token stream of ``+test=latency_random`` finds the worst case against the count: 16
+       tokens taken directly behind four long rows leave their last 57 cycles after their
+       pointer beat (71 before the port held token beats, ``runs/18_token_port_hold.rst``), so
+       the two cycles of the long row over its budget break the target by one. The random
+       streams of the same run reach 52.
    * - 13
      - A pass of 100 empty final rows ahead of one row with nonzeros. Pointer beats were taken
        16 rows at a time before the pass's x segment and every 6 to 8 cycles after it, while the

@@ -296,15 +296,19 @@ staging and spare registers both hold earlier pointer beats, and for one cycle a
 waited at admission.
 
 A token's latency counts from its pointer beat, so the port takes such beats only as fast as
-their tokens can leave. A pointer beat that brings tokens closes the port for one cycle when it
-reaches the cluster's input register. In a pass whose pointer beats have brought a token,
-``nz_ready`` also falls while a beat waits in the input register, while the pass's x segment is
-not loaded, while a token waits at a lane head with tokens still unadmitted, and while the
-pacing count D plus the number of unadmitted tokens exceeds PACE_LIMIT - 16, or W - 1 if that
-is larger. The W - 1 bound keeps the port open for tokens that wait behind a row whose records
-follow the held beat, since the stream rule keeps them within W - 1 rows of it. The first
-pointer beat with tokens in a pass, and one beat behind it, are taken before their tokens are
-counted, and meet the latency bound only when D leaves room for 32 tokens at their arrival. LAT and PACE_LIMIT are fields of the PACE register. PACE_LIMIT must not be set below
+their tokens can leave. The port finds the tokens of a pointer beat while it is offered. A
+pointer beat with tokens that waits at the port is taken only once D is at most PACE_LIMIT - 16,
+or 0 if PACE_LIMIT is below 16. A pointer beat with tokens that is taken closes the port until
+it reaches the head of the cluster's input register, where its tokens are counted. In a pass
+whose pointer beats have brought a token, ``nz_ready`` also falls while a beat waits in the
+input register, while the pass's x segment is not loaded, while a token waits at a lane head
+with tokens still unadmitted, and while the pacing count D plus the number of unadmitted tokens
+exceeds PACE_LIMIT - 16, or W - 1 if that is larger. The W - 1 bound keeps the port open for
+tokens that wait behind a row whose records follow the held beat, since the stream rule keeps
+them within W - 1 rows of it. A pointer beat with tokens that the port takes while it is open
+is taken before D counts the rows ahead of it, and meets the latency bound only when those rows
+leave room for its tokens: directly behind long rows whose final records it follows, its last
+token leaves 57 cycles after it. LAT and PACE_LIMIT are fields of the PACE register. PACE_LIMIT must not be set below
 LAT, because every in-order final record would then wait for ever. A lane also holds the stream
 while its input FIFO has fewer than 4 free entries, which happens when all of its row slots are
 in use or its sums wait on the collector.

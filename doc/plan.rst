@@ -309,8 +309,13 @@ for streams that do not need the latency target.
 
 Tokens count from their pointer beat, and leave one a cycle like other sums, so the port takes
 pointer beats that bring tokens only while D plus the tokens not yet admitted stays within
-PACE_LIMIT - 16, the room for one more beat of 16, or W - 1 if that is larger. The interface
-specification gives the exact rule.
+PACE_LIMIT - 16, the room for one more beat of 16, or W - 1 if that is larger. The port finds a
+beat's tokens while the beat is offered, holds a beat with tokens while D leaves no room for 16
+tokens, and takes no beat behind one until its tokens are counted. The interface specification
+gives the exact rule. Because ``nz_ready`` comes from a flip-flop, a beat with tokens that
+follows the final records of long rows while the port is open is taken before they count, and
+its last token leaves 16 cycles after those rows: 41 + 16 - 2 = 55 cycles with the budget's
+long row, 57 as built (``runs/18_token_port_hold.rst``).
 
 Throughput
 ~~~~~~~~~~

@@ -205,6 +205,15 @@ module spmv_distributor (
   logic [9:0]                token_room;
   logic [11:0]               token_load;
   logic                      token_hold;
+  logic [7:0]                port_row;
+  logic [7:0]                port_last;
+  logic [7:0]                port_span;
+  logic [16:0]               port_end;
+  logic [15:0][18:0]         port_fields;
+  logic [15:0]               port_token;
+  logic                      port_tokens;
+  logic                      token_pending;
+  logic [7:0]                beat_room;
 
   logic [3:0]                out_allow;
   logic [3:0]                lane_issue;
@@ -247,7 +256,9 @@ module spmv_distributor (
   assign port_close = (nz_valid && nz_ready && (((nz_kind == KIND_HEADER) && header_waits) || ((nz_kind == KIND_POINTER) && staging_full)))
                    || (tail_valid && (((tail_kind == KIND_HEADER) && header_waits) || ((tail_kind == KIND_POINTER) && staging_full)))
                    || (head_valid && !head_pop && (((head_kind == KIND_HEADER) && header_waits) || ((head_kind == KIND_POINTER) && staging_full)))
-                   || token_hold;
+                   || token_hold
+                   || (port_tokens && (nz_ready || (delay > 11'(beat_room))))
+                   || token_pending;
 
   // kept records accepted
   always_ff @(posedge clk) begin
@@ -393,6 +404,53 @@ module spmv_distributor (
   assign token_load = 12'(delay) + 12'(tokens_waiting);
   assign token_hold = head_tokens || (token_pass && ((nz_valid && nz_ready) || tail_valid || head_valid || !segment_loaded
                                                      || (token_mode && (tokens_waiting != 9'd0)) || (token_load > 12'(token_room))));
+
+  // the pass position as the port sees it, ahead of the head, so that a pointer beat's tokens are found at the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_row <= '0;
+      port_last <= '0;
+      port_end <= '0;
+    end else if (nz_valid && nz_ready && (nz_kind == KIND_HEADER)) begin
+      port_row <= nz_data[7:0];
+      port_last <= nz_data[15:8];
+      port_end <= '0;
+    end else if (nz_valid && nz_ready && (nz_kind == KIND_POINTER)) begin
+      port_row <= port_row + 8'd16;
+      port_end <= port_fields[15][16:0];
+    end
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_port_pointer
+    assign port_fields[i] = {nz_data[32 * i + 30], nz_data[32 * i + 31], nz_data[32 * i +: 17]};
+  end
+
+  assign port_span = port_last - port_row;
+
+  always_comb begin
+    port_token[0] = port_fields[0][17] && (port_fields[0][16:0] == port_end);
+    for (int i = 1; i < 16; i++) begin
+      port_token[i] = (8'(i) <= port_span) && port_fields[i][17] && (port_fields[i][16:0] == port_fields[i - 1][16:0]);
+    end
+  end
+
+  assign port_tokens = nz_valid && (nz_kind == KIND_POINTER) && (port_token != 16'd0);
+
+  // a pointer beat with tokens waits at the port until the rows inside leave room for 16 tokens under the pacing limit,
+  // and once taken it closes the port until it reaches the head, where the token hold counts it
+  always_ff @(posedge clk) begin
+    beat_room <= (pace_limit > 8'd16) ? pace_limit - 8'd16 : 8'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_pending <= 1'b0;
+    end else if (port_tokens && nz_ready) begin
+      token_pending <= 1'b1;
+    end else if (head_tokens || (head_pop && (head_kind == KIND_POINTER))) begin
+      token_pending <= 1'b0;
+    end
+  end
 
   // counts of the beat's first eight rows, then each lane's first two rows, for the queue bypass
   always_comb begin
