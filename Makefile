@@ -37,7 +37,7 @@ CI_STEPS := bump-sources bench-lane bench-cluster place-lane eq-lane early-lane 
 
 .PHONY: all synth synth-lane synth-cluster synth-report cell-mix cell-mix-final sdc-check early-lane-synth early-cluster \
         design-check bench-lane bench-cluster eq-lane eq-lane-synth early-lane test ci \
-        signoff signoff-lane signoff-cluster
+        signoff signoff-lane signoff-cluster signoff-lane-run signoff-cluster-run layout-cluster
 
 all: synth
 
@@ -197,25 +197,40 @@ flat-timing: $(CHECK_NETLISTS)
 	[ $$failed -eq 0 ]
 
 # every level from a clean checkout to GDS, then the sign-off runs and the project's own checks;
-# every part runs, and the target fails if one of them failed
+# the lane's sign-off run goes side by side with the cluster's layout, which needs only the routed
+# lane; every part runs, and the target fails if one of them failed
 signoff:
+	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	$(MAKE) signoff-lane || status=1; \
-	$(MAKE) signoff-cluster || status=1; \
+	$(MAKE) route-lane || status=1; \
+	$(MAKE) signoff-lane-run > $(SIGNOFF_DIR)/spmv_lane.out 2>&1 & lane=$$!; \
+	$(MAKE) layout-cluster || status=1; \
+	wait $$lane || status=1; \
+	cat $(SIGNOFF_DIR)/spmv_lane.out; \
+	$(MAKE) signoff-cluster-run || status=1; \
 	$(MAKE) cell-mix-final || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
 signoff-lane: $(LANE_NETLIST)
 	$(MAKE) route-lane
+	$(MAKE) signoff-lane-run
+
+signoff-lane-run:
 	$(SIGNOFF) run signoff/spmv_lane.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_DIR)/spmv_lane
 
 # the cluster is synthesized again against the routed lane's view
-signoff-cluster:
+layout-cluster:
 	$(MAKE) lane-views LANE_ABSTRACT_STAGE=6_final
 	rm -f $(CLUSTER_NETLIST)
 	$(MAKE) $(CLUSTER_NETLIST)
 	$(MAKE) route-cluster
+
+signoff-cluster:
+	$(MAKE) layout-cluster
+	$(MAKE) signoff-cluster-run
+
+signoff-cluster-run:
 	$(SIGNOFF) run signoff/spmv_cluster.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_DIR)/spmv_cluster
 
 # views for chip integration of both levels: GDS, abstract, Liberty by corner, netlist, parasitics,
