@@ -112,6 +112,12 @@ eq-lane-synth: $(LANE_NETLIST)
 early-lane: place-lane
 	$(SIGNOFF) run signoff/spmv_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_PLACED_DEF) --out $(SIGNOFF_DIR)/spmv_lane.early
 
+# the cluster bench's short runs with every lane at the smallest and the largest accepted ROW_SLOTS
+ROW_SLOTS_DIR ?= build/row_slots
+.PHONY: row-slots
+row-slots:
+	python3 scripts/row_slots.py --sizes 12 24 --work $(ROW_SLOTS_DIR) --jobs 4 --build '$(ROW_SLOTS_BUILD)' --run '$(ROW_SLOTS_RUN)'
+
 # the drop analysis's feed points, generated from the cluster's bump map; the committed copy must match
 BUMP_SOURCES := signoff/spmv_cluster.bumps.toml
 .PHONY: bump-sources
