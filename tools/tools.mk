@@ -69,3 +69,10 @@ endef
 CHECK_SIMULATE = $(POPPY) sim -nospecify --threads 4 --seed 1 -f {files} --top {top} {plusargs}
 # the project's own checks: one timing session of a Tcl script in OpenROAD's commands
 CHECK_TIMING = $(LAYPNR) -no_init -exit -threads 4
+
+# the cluster bench at another lane size, built through the simulator's Verilator interface with the
+# options of the sign-off bench build, since Verilator itself refuses a defparam more than one level down;
+# {top}, {row_slots}, {files} and {dir} filled in by the script
+ROW_SLOTS_BUILD = $(POPPY) verilate --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --top-module {top} -GROW_SLOTS={row_slots} -Mdir {dir} -o bench -f {files}
+ROW_SLOTS_RUN = {dir}/bench +verilator+seed+1 {plusargs}
