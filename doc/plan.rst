@@ -219,15 +219,19 @@ n = 4, with 8 slots busy. ROW_SLOTS is planned at 16, twice that, to cover an eg
 on the collector. Values from 12 to 24 are accepted.
 
 ROW_SLOTS is 16. With it the lane synthesizes to 24,158 cells, at its estimate of 25,000, so
-the floorplan below rests on the planned size. The lane RTL also passes lint with 12 and 24,
-but only 16 is simulated, and every figure in this document is for 16.
+the floorplan below rests on the planned size. The lane RTL also passes lint with 12 and 24, and
+``make row-slots`` runs the cluster bench's short runs with every lane at 12 and at 24, every sum
+checked. Every figure in this document is for 16. The bench uses more slots than the count above:
+``+test=passes`` holds 14 at once, and ``+test=errors`` fills all 16 of lane 0 (19 at 24), because
+the egress waits on the collector there. At 12, ``+test=passes`` waits 20 cycles for a free slot,
+and no throughput or latency figure moves (``runs/19_row_slots_range.rst``).
 
 ========================== ===========================================
 Item                       Value
 ========================== ===========================================
 ROW_SLOTS, planned         16
 ROW_SLOTS, chosen          16, the lane's parameter default
-ROW_SLOTS 12 and 24        lint only, not simulated
+ROW_SLOTS 12 and 24        short runs of the cluster bench, ``make row-slots``
 ========================== ===========================================
 
 Row latency
