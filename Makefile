@@ -270,3 +270,30 @@ drop-map:
 	$(call drop_map,spmv_lane,VSS,0.8,2)
 	$(call drop_map,spmv_cluster,VDD,1.6,1)
 	$(call drop_map,spmv_cluster,VSS,1.6,1)
+
+# pins of each routed level by bus, edge and layer, for the integration notes
+PIN_TABLE_DIR ?= build/doc
+
+.PHONY: pin-table
+pin-table:
+	mkdir -p $(PIN_TABLE_DIR)
+	python3 scripts/pin_table.py $(CLUSTER_RESULTS)/6_final.def --out $(PIN_TABLE_DIR)/pins_cluster.rst
+	python3 scripts/pin_table.py $(LANE_RESULTS)/6_final.def --out $(PIN_TABLE_DIR)/pins_lane.rst
+
+# clock arrival at the port registers of the routed cluster, each mode at both corners, with the
+# sign-off run's parasitics and the lane's timing view of the corner
+CLOCK_REPORT_DIR ?= $(CHECKS_DIR)/clock_report
+CLOCK_REPORT_CLOCKS ?= core_clk fabric_clk
+clock_session = MODE=$(1) CORNER=$(2) SDC=constraints/spmv_cluster.$(1).sdc DEF=$(CLUSTER_RESULTS)/6_final.def \
+  SPEF=$(SIGNOFF_DIR)/spmv_cluster/parasitics/$(3).spef BLOCK_LEFS="$(CLUSTER_MACRO_LEFS)" \
+  BLOCK_LIBS=$(LANE_VIEWS)/spmv_lane_$(2).lib CLOCKS="$(CLOCK_REPORT_CLOCKS)" REPORT=$(CLOCK_REPORT_DIR)/$(1).$(2).rpt \
+  $(CHECK_TIMING) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$(1).$(2).log 2>&1 || failed=1; \
+  grep -h '^clock ' $(CLOCK_REPORT_DIR)/$(1).$(2).log || { echo "clock $(1) $(2): no result"; failed=1; };
+
+.PHONY: clock-report
+clock-report:
+	mkdir -p $(CLOCK_REPORT_DIR)
+	failed=0; \
+	$(foreach mode,func shift mbist,$(foreach corner,$(FLAT_SPEF_CORNER),$(call clock_session,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))) \
+	[ $$failed -eq 0 ]
+
