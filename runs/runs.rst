@@ -34,3 +34,4 @@ the first column.
    17_cluster_bump_grid.rst, lane, sign-off (record failed), +157.4, 0, +9.0 ps (FF), n/a, 0, "4,519 um2, 68.0%"
    18_token_port_hold.rst, cluster, testbench, n/a, n/a, n/a, n/a, n/a, n/a
    19_row_slots_range.rst, cluster, testbench at ROW_SLOTS 12 and 24, n/a, n/a, n/a, n/a, n/a, n/a
+   20_cluster_setup_margin.rst, cluster, routed, -2.26 / +31.56, 0, +3.89 / +5.98 ps, n/a, 0, n/a

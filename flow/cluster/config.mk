@@ -55,6 +55,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/cts.tcl
 # hold margin in ps: flat timing read hold inside a block 4 to 6 ps worse than the block alone
 export HOLD_SLACK_MARGIN = 8
+# setup repair aims 20 ps above zero, and hold repair may not take a path below that: without it hold
+# buffers at shared endpoints left the worst path at -2.3 ps in the flow (runs/20_cluster_setup_margin.rst)
+export SETUP_SLACK_MARGIN = 20
 
 # routing: signals on M2 to M7, M8 and M9 carry only the supply
 export MIN_ROUTING_LAYER = M2
