@@ -54,3 +54,15 @@ cycle. The one cycle over the target comes from the long row's pipeline, 43 cycl
 against the budget's 41 (design review row 12): with the budget's 41, the same stream gives 55.
 The run stays in the bench as a failing run and is listed in ``signoff/pending``. Coverage and
 mutants of the cluster cannot run while it fails.
+
+Coverage and mutants without the failing run
+--------------------------------------------
+
+To see what the failing run hides, the command's bench, coverage and mutants checks ran on a
+scratch copy of commit 5055791 whose bench list left out ``+test=latency_random`` (not a sign-off
+run; folder ``/var/cache/ogaki/scratch_cov/out``, outside the repository). Coverage read 98.86% of
+lines (1,385 of 1,401) and 98.79% of branches (573 of 580). Mutants: 29 of 30 caught over all
+modules and 18 of 20 in control logic. The survivors are the three of the last whole run: lane 1's
+reset synchronizer stage ``meta`` stuck at 1, the distributor's port_close term for header and
+staging waits stuck at 0, and a lane multiplier stage enable with ``stall`` stuck at 0. These
+figures leave out the latency run's own share, which covers the new port terms.
