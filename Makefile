@@ -239,24 +239,62 @@ signoff-cluster:
 signoff-cluster-run:
 	$(SIGNOFF) run signoff/spmv_cluster.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_DIR)/spmv_cluster
 
-# views for chip integration of both levels: GDS, abstract, Liberty by corner, netlist, parasitics,
-# constraints by mode, and the routed database, from the layouts as they stand
-HANDOFF_DIR := build/handoff
-handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) && \
-  cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds && \
-  cp $(2)/6_final.odb $(HANDOFF_DIR)/$(1)/$(1).odb && \
-  cp $(2)/6_final.def $(HANDOFF_DIR)/$(1)/$(1).def && \
-  cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v && \
-  cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef && \
-  cp $(3)/$(1).lef $(3)/$(1)_*.lib $(HANDOFF_DIR)/$(1)/ && \
-  cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/$(1).mbist.sdc $(HANDOFF_DIR)/$(1)/
+# views for chip integration of both levels, from the layouts as their whole sign-off runs read them:
+# GDS, routed database and DEF, netlist, abstract, Liberty at three corners, the run's parasitics of
+# each corner, and constraints by mode. Nothing is built again, and the handoff fails where a run is
+# missing or recorded a file other than the one copied
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= $(HANDOFF_DIR).work
+HANDOFF_VIEWS = $(HANDOFF_WORK)/views
+HANDOFF_CORNERS := slow:SS typical:TT fast:FF
+HANDOFF_MODES := func shift mbist
+corner_name = $(word 1,$(subst :, ,$(1)))
+corner_tag = $(word 2,$(subst :, ,$(1)))
+views_log = $(1)/logs/asap7/$(2)/base/views_$(3).log
+
+# one timing view of the routed cluster, in a session with that corner alone, from the run's parasitics
+# of the corner; the typical corner takes the lane's typical view: $(1) corner, $(2) run's corner
+define handoff_cluster_view
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_SCRIPTS)/cluster/config.mk WORK_HOME=$(abspath $(HANDOFF_WORK))/cluster \
+  RESULTS_DIR=$(CLUSTER_RESULTS) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_SDC=$(CLUSTER_SDC) LANE_VIEWS=$(LANE_VIEWS) \
+  LANE_GDS=$(LANE_RESULTS)/6_final.gds \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(LANE_VIEWS)/spmv_lane_typical.lib' \
+  CORNERS=$(1) BLOCK_VIEW_STAGE=6_final BLOCK_VIEWS=$(abspath $(HANDOFF_VIEWS)) \
+  BLOCK_VIEW_SPEF=$(abspath $(SIGNOFF_DIR))/spmv_cluster/parasitics/$(2).spef \
+  RUN_SCRIPT=$(FLOW_SCRIPTS)/common/abstract.tcl RUN_LOG_NAME_STEM=views_$(1) run \
+  > $(HANDOFF_WORK)/views_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$(1).log; exit 1; }
+
+endef
+
+# each file of a level's handoff with its source: $(1) level, $(2) results folder
+handoff_files = $(1).gds=$(2)/6_final.gds $(1).def=$(2)/6_final.def $(1).odb=$(2)/6_final.odb $(1).v=$(2)/6_final.v \
+  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc=constraints/$(1).$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(call corner_tag,$(corner)).spef=$(SIGNOFF_DIR)/$(1)/parasitics/$(call corner_tag,$(corner)).spef)
+# the lane's abstract and Liberty are those that the cluster's run read
+HANDOFF_LANE = $(call handoff_files,spmv_lane,$(LANE_RESULTS)) spmv_lane.lef=$(LANE_VIEWS)/spmv_lane.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),spmv_lane_$(call corner_name,$(corner)).lib=$(LANE_VIEWS)/spmv_lane_$(call corner_name,$(corner)).lib)
+HANDOFF_CLUSTER_LAYOUT = $(call handoff_files,spmv_cluster,$(CLUSTER_RESULTS))
+HANDOFF_CLUSTER = $(HANDOFF_CLUSTER_LAYOUT) spmv_cluster.lef=$(HANDOFF_VIEWS)/spmv_cluster.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),spmv_cluster_$(call corner_name,$(corner)).lib=$(HANDOFF_VIEWS)/spmv_cluster_$(call corner_name,$(corner)).lib)
+HANDOFF_LANE_CHECK = --run $(SIGNOFF_DIR)/spmv_lane --run $(SIGNOFF_DIR)/spmv_cluster \
+  $(addprefix --require ,spmv_lane.def spmv_lane.gds spmv_lane.lef $(foreach corner,$(HANDOFF_CORNERS),spmv_lane_$(call corner_name,$(corner)).lib))
+HANDOFF_CLUSTER_CHECK = --run $(SIGNOFF_DIR)/spmv_cluster --require spmv_cluster.def --require spmv_cluster.gds
 
 .PHONY: handoff
-handoff: cluster-views
-	rm -rf $(HANDOFF_DIR)
-	$(call handoff_level,spmv_lane,$(LANE_RESULTS),$(LANE_VIEWS))
-	$(call handoff_level,spmv_cluster,$(CLUSTER_RESULTS),$(CLUSTER_VIEWS))
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+handoff:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_VIEWS)
+	python3 scripts/handoff_check.py $(HANDOFF_LANE_CHECK) $(HANDOFF_LANE)
+	python3 scripts/handoff_check.py $(HANDOFF_CLUSTER_CHECK) $(HANDOFF_CLUSTER_LAYOUT)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_cluster_view,$(call corner_name,$(corner)),$(call corner_tag,$(corner))))
+	python3 scripts/handoff_check.py --views-sdc $(LANE_VIEWS)/spmv_lane.views.sdc --views-sdc $(HANDOFF_VIEWS)/spmv_cluster.views.sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),--views-log $(call corner_name,$(corner))=$(call views_log,$(FLOW_BUILD)/lane,spmv_lane,$(call corner_name,$(corner))) \
+	    --views-log $(call corner_name,$(corner))=$(call views_log,$(HANDOFF_WORK)/cluster,spmv_cluster,$(call corner_name,$(corner))))
+	python3 scripts/handoff_check.py $(HANDOFF_LANE_CHECK) --out $(HANDOFF_DIR)/spmv_lane $(HANDOFF_LANE)
+	python3 scripts/handoff_check.py $(HANDOFF_CLUSTER_CHECK) --out $(HANDOFF_DIR)/spmv_cluster $(HANDOFF_CLUSTER)
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 # drop maps of each level and rail from its whole sign-off run, coloured from no drop to the level's limit
 DROP_MAP_DIR ?= $(CHECKS_DIR)/drop_map
@@ -296,4 +334,3 @@ clock-report:
 	failed=0; \
 	$(foreach mode,func shift mbist,$(foreach corner,$(FLAT_SPEF_CORNER),$(call clock_session,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))) \
 	[ $$failed -eq 0 ]
-

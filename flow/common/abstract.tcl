@@ -15,7 +15,10 @@ close $sdc_file
 read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+# the handoff names the sign-off run's parasitics of the corner, the flow its own extraction
+if {[info exists ::env(BLOCK_VIEW_SPEF)] && $::env(BLOCK_VIEW_SPEF) ne ""} {
+  read_spef $::env(BLOCK_VIEW_SPEF)
+} elseif {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement
