@@ -334,3 +334,13 @@ clock-report:
 	failed=0; \
 	$(foreach mode,func shift mbist,$(foreach corner,$(FLAT_SPEF_CORNER),$(call clock_session,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))) \
 	[ $$failed -eq 0 ]
+
+# the cluster's ports timed by its handed-off Liberty against flat timing of the cluster with its lanes,
+# both on the sign-off runs' parasitics: setup at SS, hold at FF, by port group
+PORT_MODEL_DIR ?= $(CHECKS_DIR)/port_model
+.PHONY: port-model
+port-model:
+	python3 scripts/port_model_compare.py --timing '$(CHECK_TIMING)' \
+	  --top-netlist $(CLUSTER_RESULTS)/6_final.v --lane-netlist $(LANE_RESULTS)/6_final.v \
+	  --top-spef $(SIGNOFF_DIR)/spmv_cluster/parasitics/{corner}.spef --lane-spef $(SIGNOFF_DIR)/spmv_lane/parasitics/{corner}.spef \
+	  --lib $(HANDOFF_DIR)/spmv_cluster/spmv_cluster_{corner}.lib --work $(PORT_MODEL_DIR) --out $(PORT_MODEL_DIR)/table.txt
