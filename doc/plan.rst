@@ -482,8 +482,9 @@ Nonzero pins of slot k (its 128 data bits and ``nz_keep[k]``) lie on the west ed
 the upper part of lane k, x pins at the middle of the west edge with ``nz_kind``, ``nz_valid``
 and ``nz_ready`` just below, and row-sum pins at the middle of the east edge. The AHB-Lite pins,
 ``fabric_clk`` and ``fabric_rst_n`` take the west half of the north edge, and ``core_clk``,
-``core_rst_n`` and the scan and BIST pins its east half. Pins use M4 and M6 on the west and east
-edges and M5 and M7 on the north edge. The die is a multiple of
+``core_rst_n`` and the scan and BIST pins its east half. The pin placer may use M4 and M6 on the
+west and east edges and M5 and M7 on the north edge; as routed, every pin is on M4 on the west and
+east edges and on M5 on the north edge. The die is a multiple of
 50 um on each side, so that tiled clusters stay on the bump grid:
 
   width = lane width + west column + east column, rounded up to 50 um
