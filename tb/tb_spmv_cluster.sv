@@ -8,6 +8,7 @@ module tb_spmv_cluster;
   localparam int TIE_BLOCKS = 12;
   localparam int RANDOM_PAIR_BLOCKS = 8;
   localparam int ADD_TIE_BLOCKS = 24;
+  localparam int STALL_BLOCKS = 2;
 
   localparam logic [31:0] ADDRESS_ID = 32'h00;
   localparam logic [31:0] ADDRESS_SCRATCH = 32'h04;
@@ -151,6 +152,9 @@ module tb_spmv_cluster;
   longint sequence_reference;
   bit rs_waiting;
   logic [127:0] rs_waiting_data;
+  bit header_taken;
+  bit records_taken;
+  bit header_behind_records;
 
   string test_name;
   int seed;
@@ -359,6 +363,15 @@ module tb_spmv_cluster;
     end
     rs_waiting = core_rst_n && rs_valid && !rs_ready;
     rs_waiting_data = rs_data;
+
+    // a header taken right behind records of its previous pass waits for them, so the port is closed
+    // in the next cycle
+    if (judging && core_rst_n && header_behind_records && nz_ready) begin
+      fail("nz_ready high in the cycle after a header taken right behind a beat with records");
+    end
+    header_behind_records = core_rst_n && nz_accepted && nz_kind == KIND_HEADER && records_taken;
+    records_taken = core_rst_n && nz_accepted && nz_kind == KIND_NONZERO && nz_keep != 4'd0 && header_taken;
+    header_taken = core_rst_n && (header_taken || (nz_accepted && nz_kind == KIND_HEADER));
 
     // nonzero stream
     if (measuring && nz_valid && nz_kind == KIND_NONZERO) begin
@@ -989,6 +1002,19 @@ module tb_spmv_cluster;
     return block;
   endfunction
 
+  // rows of one random product, the last row alone in the first pass as above; the lanes then finish
+  // rows faster than the reorder buffers take their sums, so every row slot of every lane fills
+  function automatic spmv_block single_late_rows_block(int block_row, int segment);
+    spmv_block block;
+    block = new(block_row);
+    for (int offset = 0; offset < BLOCK_ROWS; offset++) begin
+      add_row(block, offset, 1, 1, segment);
+    end
+    block.add_pass(segment, BLOCK_ROWS - 1, BLOCK_ROWS - 1);
+    block.add_pass(segment, 0, BLOCK_ROWS - 2);
+    return block;
+  endfunction
+
   // a block whose rows have no nonzero
   function automatic spmv_block empty_block(int block_row);
     spmv_block block;
@@ -1234,11 +1260,24 @@ module tb_spmv_cluster;
                                 RANDOM_SEGMENT + 320 + index));
     end
 
+    // rows over four segments of 5 to 10 nonzeros, so that products and adder results of many rows meet
+    // at the select stage and the multiplier stalls, some of the stalls at a row boundary
+    for (int index = 0; index < STALL_BLOCKS; index++) begin
+      block = new(4608 + BLOCK_ROWS * (TIE_BLOCKS + RANDOM_PAIR_BLOCKS + ADD_TIE_BLOCKS + 4 + index));
+      for (int offset = 0; offset < BLOCK_ROWS; offset++) begin
+        for (int segment = 0; segment < 4; segment++) begin
+          add_row(block, offset, random.range(5, 10), 0, 40 + 4 * index + segment);
+        end
+      end
+      block.add_full_passes();
+      work.add_block(block);
+    end
+
     $display("short: %0d blocks, %0d passes, %0d nonzeros", work.blocks, work.passes, work.records);
     run_stream(work, 3000);
     expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the short-row stream");
 
-    next_row = 4608 + BLOCK_ROWS * (TIE_BLOCKS + RANDOM_PAIR_BLOCKS + ADD_TIE_BLOCKS + 4);
+    next_row = 4608 + BLOCK_ROWS * (TIE_BLOCKS + RANDOM_PAIR_BLOCKS + ADD_TIE_BLOCKS + 4 + STALL_BLOCKS);
     run_empty_rows(next_row);
     run_late_long(next_row + BLOCK_ROWS);
     $display("short: %0d cycles", cycle);
@@ -1262,6 +1301,8 @@ module tb_spmv_cluster;
     work.add_block(short_block(4352, 1, 1));
     work.add_block(late_rows_block(4608, RANDOM_SEGMENT + 400, 1'b0));
     work.add_block(late_rows_block(4864, RANDOM_SEGMENT + 401, 1'b1));
+    work.add_block(single_late_rows_block(5120, RANDOM_SEGMENT + 402));
+    work.add_block(single_late_rows_block(5376, RANDOM_SEGMENT + 403));
     // nonzero beats without records have no effect
     for (int index = 0; index < 8; index++) begin
       work.insert_beat(random.range(1, work.nz.size() - 1), plain_beat(KIND_NONZERO));
@@ -2355,6 +2396,9 @@ module tb_spmv_cluster;
     sequence_reference = -1;
     rs_waiting = 1'b0;
     rs_waiting_data = '0;
+    header_taken = 1'b0;
+    records_taken = 1'b0;
+    header_behind_records = 1'b0;
     stream = null;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
