@@ -330,10 +330,11 @@ module tb_spmv_cluster;
     nz_accepted = nz_valid && nz_ready;
     x_accepted = x_valid && x_ready;
 
-    // ports closed in reset, through the lanes' reset pipeline, and in memory BIST
-    if (judging && !core_rst_n) begin
-      if (nz_ready || x_ready || rs_valid) begin
-        fail($sformatf("core reset: nz_ready %b x_ready %b rs_valid %b, all must be low", nz_ready, x_ready, rs_valid));
+    // ports closed in reset, through the lanes' reset pipeline, and in memory BIST; judged on the values
+    // before the edge, so that a reset that falls with the edge is judged at the next one in every simulator
+    if (judging && !$sampled(core_rst_n)) begin
+      if ($sampled(nz_ready) || $sampled(x_ready) || $sampled(rs_valid)) begin
+        fail($sformatf("core reset: nz_ready %b x_ready %b rs_valid %b, all must be low", $sampled(nz_ready), $sampled(x_ready), $sampled(rs_valid)));
       end
     end
     if (!core_rst_n) begin
