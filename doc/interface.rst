@@ -293,7 +293,9 @@ pass's x segment.
 Pacing and capacity are flow control only and never change a result. ``nz_ready`` also falls
 while a header waits for the previous pass to finish, while a pointer beat waits because the
 staging and spare registers both hold earlier pointer beats, and for one cycle after a beat has
-waited at admission.
+waited at admission. The previous pass is finished once every record and pointer of it has
+entered its lane and its x segment is loaded, so a header taken in the cycle after a beat with
+records always waits, and ``nz_ready`` is low in the cycle after the header is taken.
 
 A token's latency counts from its pointer beat, so the port takes such beats only as fast as
 their tokens can leave. The port finds the tokens of a pointer beat while it is offered. A

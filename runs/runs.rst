@@ -35,3 +35,4 @@ the first column.
    18_token_port_hold.rst, cluster, testbench, n/a, n/a, n/a, n/a, n/a, n/a
    19_row_slots_range.rst, cluster, testbench at ROW_SLOTS 12 and 24, n/a, n/a, n/a, n/a, n/a, n/a
    20_cluster_setup_margin.rst, cluster, routed, -2.26 / +31.56, 0, +3.89 / +5.98 ps, n/a, 0, n/a
+   21_cluster_m7_pitch.rst, cluster, routed and drop only, +39.95, 0, +7.96 ps, n/a, 0, n/a
