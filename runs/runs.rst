@@ -36,3 +36,4 @@ the first column.
    19_row_slots_range.rst, cluster, testbench at ROW_SLOTS 12 and 24, n/a, n/a, n/a, n/a, n/a, n/a
    20_cluster_setup_margin.rst, cluster, routed, -2.26 / +31.56, 0, +3.89 / +5.98 ps, n/a, 0, n/a
    21_cluster_m7_pitch.rst, cluster, routed and drop only, +39.95, 0, +7.96 ps, n/a, 0, n/a
+   22_release.rst, both, clean make signoff and release runs, +41.7 (cluster) / +157.4 (lane), 0, +5.4 / +9.0 ps (FF), n/a, 0, "6,419 um2, 73.2%"

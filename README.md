@@ -11,61 +11,72 @@ AHB-Lite register block and a memory BIST controller, 23 SRAM macros in all. The
 
 ## Status
 
-The design is not signed off. Three items are open, and `signoff/pending` lists each with its
-figure.
+**Release 1.0.** The design is not signed off. The lane is: its whole sign-off run gives SIGNOFF
+PASS, and so does its run with the release bars. The cluster's whole run gives SIGNOFF OPEN:
+every check passes except those listed in `signoff/pending`, which all come from one bench run.
 
-- Row latency. A random latency run without backpressure, opened by a stream of 32 empty-row
-  tokens taken in the middle of a pass, reaches 71 cycles against the 56-cycle target, and 69 for
-  a pass of empty rows taken while the previous pass's rows are in flight. The distributor takes
-  two pointer beats before its token hold counts their tokens. The RTL is not yet changed; the run
-  stays in the bench as a failing run (`runs/16_latency_runs.rst`).
-- The lane's whole run on the current RTL and GDS failed only its `record` item, because the
-  changed limits no longer add macro power to the 128x64 register files and its power fell from
-  32.6 to 29.3 mW; the figure has been recorded since. The cluster's `levels` item needs that
-  whole run to pass, so the cluster cannot pass until the lane is run again.
-- The cluster's whole run on the new checkerboard grid passes the drop analysis (VSS 0.98%, VDD
-  0.88% against 1.6%), timing in every mode and corner, slew with no ECO, LVS and the level of
-  placement, routing and power; its bench, coverage, mutants and gate-level items are open on the
-  latency run above, and its `levels` item on the lane's run (`runs/17_cluster_bump_grid.rst`).
-  Its verdict is SIGNOFF FAIL: 24 checks passed; bench is open; coverage, mutants and gatesim
-  fail on the latency run (listed since); levels fails on the lane's run; record fails because
-  the new layout moved its figures (setup slack 61.6 to 2.9 ps, power 149.9 to 135.6 mW), which
-  the next whole run records.
+- Row latency. The directed mid-pass token stream of the bench run `+test=latency_random`
+  reaches 57 cycles against the 56-cycle target: 16 empty-row tokens taken directly behind four
+  long rows leave their last 57 cycles after their pointer beat. The distributor now holds token
+  beats at its port (71 cycles before), and the random streams of the run reach 52; the last
+  cycle comes from the long row's pipeline, 43 cycles as built against its budget of 41
+  (`runs/18_token_port_hold.rst`). While this run fails, the command's coverage and mutants
+  checks of the cluster cannot run, and the gate-level runs of the latency run fail as the RTL
+  does. Measured with that run left out, outside sign-off, coverage is 98.9% of lines and 98.8%
+  of branches, and 29 of 30 and 18 of 20 mutants are caught.
+- The cluster's figures moved from those recorded (power 149.9 to 135.8 mW, synthesized cells
+  25,607 to 26,729), so its `record` item is open until a whole run records them.
 
-`make signoff` has not yet been run end to end from a clean checkout; each of its parts has been
-run on this build. The RTL is frozen at the commit that `doc/plan.rst` names; the one change
-since, in the distributor, has its reason in `runs/12_empty_row_latency.rst`.
+Everything else passes at both levels in the whole runs of `make signoff`: timing in every mode
+and corner, slew and capacitance with no ECO, the drop analysis, DRC, LVS, equivalence, the
+outline goals, and the project's own checks (scan shift through all 20 chains, four-state, BIST
+of all 23 macros on the final netlists with each stuck macro found, flat timing of the cluster
+with its lanes, and the SLVT share).
+
+The RTL is frozen at the commit that `doc/plan.rst` names. The two changes since, both in the
+distributor's handling of empty-row tokens, have their reasons in `runs/12_empty_row_latency.rst`
+and `runs/18_token_port_hold.rst`.
 
 ## Targets and results
 
-The lane's figures are from its whole run `build/signoff/spmv_lane`, the cluster's from its whole
-run `build/signoff/spmv_cluster`, both on the RTL of commit b16dba7, with the cluster's layout of
-commit ca65c40 (checkerboard bump map and grid, macro positions, ECO by query). The bench
-figures are from `+test=workload` and the largest over every latency-checked run that passes.
+Every figure is from one `make signoff` on a clean checkout of commit eb4140e (build folder
+empty, 4 threads): the lane's whole run `build/signoff/spmv_lane`, the cluster's
+`build/signoff/spmv_cluster`, and the project's checks after them. The commits after it change
+the testbench (three checks for surviving mutants, and the reset check judged on the values
+before the clock edge), the hand-off and report targets, and documents, but no RTL, constraint
+or layout script. A second `make signoff` on commit 3d7a818, which holds those testbench
+changes, built both levels to the same GDS and DEF, byte for byte, and its lane run passed; its
+cluster run was still in DRC at this commit (`runs/22_release.rst`). The bench figures are from
+`+test=workload` and the largest over the runs that pass.
 
 | Target | Limit | Lane | Cluster | Source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +157.4 ps | +2.9 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
-| hold at FF | >= 0 | +9.0 ps | +4.8 ps | whole sign-off runs |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +157.4 ps | +41.7 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
+| hold at FF | >= 0 | +9.0 ps | +5.4 ps | whole sign-off runs |
+| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +41.3 ps at SS, hold +5.4 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
 | uncertainty, port budgets | 40/10 ps; 560, 500, 1,000 ps | in the SDC, `sdc` check passes | same | whole sign-off runs |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met, with no ECO (the ECO stage found nothing to repair) | sign-off `electrical` |
 | throughput, dense-band workload | 4.0 nonzeros a cycle | | 4.0000 (stream 3.9485) | bench `+test=workload` |
-| row latency without backpressure | 56 cycles | | 55 in the runs that pass, 71 in the random latency run (open) | bench, every latency-checked run |
+| row latency without backpressure | 56 cycles | | 55 in the runs that pass, 57 in the mid-pass token stream (open) | bench, every latency-checked run |
 | slot compare and select | one cycle | one cycle by design | | `runs/01_first_placement.rst` |
-| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.41% (VSS) | 0.98% VSS, 0.88% VDD, at the row-pointer buffer | sign-off `ir` |
-| the same at 1.25 times that power | 3% for both levels together | 0.51% | 1.22% VSS, 1.10% VDD; 1.73% for both levels | scaled, static drop is linear |
-| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +1.9 ps at SS (reset pipeline to lane 1), hold +4.5 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
+| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.41% (VSS) | 0.97% VSS, 0.87% VDD, at the row-pointer buffer | sign-off `ir` |
+| the same at 1.25 times that power | 3% for both levels together | 0.51% | 1.22% VSS, 1.09% VDD; 1.73% for both levels | scaled, static drop is linear |
 | memory BIST on all 23 macros, final netlist | passes | | passes, done after 5,133 cycles, each stuck macro found | `make bist-netlist` |
-| scan shift, 20 chains at 10 ns; four-state | passes | 4 chains; passes | 20 chains; passes | `make scan-shift`, `make fourstate` |
+| scan shift, 20 chains at 10 ns; four-state | passes | 4 chains; passes | 20 chains, 26,106 flops; passes | `make scan-shift`, `make fourstate` |
+| SLVT share of cells | at most 28% | 1.5% | 15.4% | `make cell-mix-final` |
 | DRC and LVS | clean | clean, passes | clean, LVS passes | whole sign-off runs |
 | outline | 12,500 to 12,600 um2; 79,900 to 80,100 um2 | 12,549 um2 | 80,000 um2 | sign-off `goals` |
-| cells | 25,000 and 13,000 estimated | 24,158 | 25,607 of its own | synthesis |
+| cells | 25,000 and 13,000 estimated | 24,158 synthesized, 29,261 placed | 26,729 synthesized, 51,337 placed; 123,299 with the four lanes | synthesis, sign-off `size` |
 
 The drop figures rest on the specification's macro power and on typical-only SRAM views, so they
 are estimates. The cluster's figures count the lanes at their own run's 29.3 mW each, 135.8 mW in
 all. Drop maps of the cluster (worst drop red at the 1.6% share):
 <img src="doc/images/spmv_cluster_drop_VSS.png" alt="VSS drop map of the cluster" width="100">
 <img src="doc/images/spmv_cluster_drop_VDD.png" alt="VDD drop map of the cluster" width="100">
+
+Runs with the release bars (`signoff run signoff/NAME.toml --release`) are recorded in
+`runs/22_release.rst`. The hand-off views, the drop results and what integration needs are in
+`doc/integration.rst`.
 
 ## Building and testing
 
@@ -79,10 +90,13 @@ and the `signoff` command, which is the project's sign-off. Build outputs go to 
 | `make test` | the CI run: testbench, coverage and mutants at both levels, the lane through global placement, equivalence of its netlist to the RTL, early sign-off of both levels, floorplan and scan targets |
 | `make synth` | synthesis of both levels |
 | `make route-cluster` | the lane and its views, then the cluster, to GDS |
-| `make handoff` | GDS, database, DEF, netlist, SPEF, LEF, Liberty and SDC of both levels in `build/handoff` |
-| `make checks` | the project's own checks: scan shift through all 20 chains, four-state simulation, BIST on the final netlist, flat timing of the cluster with its lanes |
-| `make drop-map` | drop maps of each level and rail from the whole sign-off runs |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` runs and the project's own checks |
+| `make handoff` | after `make signoff`: GDS, database, DEF, netlist, LEF, Liberty at three corners, the sign-off runs' SPEF of each corner and the SDC of each mode, for both levels in `build/handoff`, each file checked against the hashes that the whole runs recorded |
+| `make checks` | the project's own checks: scan shift through all 20 chains, four-state simulation, BIST on the final netlist, flat timing of the cluster with its lanes |
+| `make port-model` | the cluster's ports timed by its handed-off Liberty against flat timing |
+| `make clock-report`, `make pin-table` | clock arrival and skew at the port registers; pins by edge, layer and offset |
+| `make drop-map` | drop maps of each level and rail from the whole sign-off runs |
+| `make row-slots` | the bench's short runs with every lane at ROW_SLOTS 12 and 24 |
 
 `.ci/run` installs what CI needs and calls `make test`.
 
