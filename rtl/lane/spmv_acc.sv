@@ -59,6 +59,7 @@ module spmv_acc #(
   logic [63:0]                   side_data;
   logic [ROW_SLOTS-1:0]          release_slot;
   logic [63:0]                   release_data;
+  logic                          result_done;
 
   logic                          psum_read;
   logic [6:0]                    psum_read_addr;
@@ -90,6 +91,8 @@ module spmv_acc #(
     .product_leave   (product_leave),
     .result_leave    (result_leave),
     .issue_slot      (issue_slot),
+    .result          (result),
+    .result_done     (result_done),
     .park0_valid     (park0_valid),
     .park1_valid     (park1_valid),
     .release_slot    (release_slot),
@@ -115,6 +118,7 @@ module spmv_acc #(
     .result_valid  (result_valid),
     .result        (result),
     .result_tag    (result_tag),
+    .result_done   (result_done),
     .park0_valid   (park0_valid),
     .park1_valid   (park1_valid),
     .park0_data    (park0_data),

@@ -24,6 +24,8 @@ module spmv_acc_control #(
   input  logic [ROW_SLOTS-1:0]          product_leave,
   input  logic [ROW_SLOTS-1:0]          result_leave,
   input  logic [ROW_SLOTS-1:0]          issue_slot,
+  input  logic [63:0]                   result,
+  output logic                          result_done,
   input  logic [ROW_SLOTS-1:0]          park0_valid,
   input  logic [ROW_SLOTS-1:0]          park1_valid,
   output logic [ROW_SLOTS-1:0]          release_slot,
@@ -67,6 +69,9 @@ module spmv_acc_control #(
   logic [ROW_SLOTS-1:0] complete;
   logic                 complete_any;
   logic [ROW_SLOTS-1:0] complete_pick;
+  logic [ROW_SLOTS-1:0] done_hit;
+  logic [ROW_SLOTS-1:0] finish;
+  logic [63:0]          finish_data;
   logic                 complete_final;
   logic [6:0]           complete_row;
 
@@ -163,8 +168,19 @@ module spmv_acc_control #(
     end
   end
 
-  assign complete_any = |complete;
-  assign release_slot = complete_pick;
+  // an adder result that ends its piece leaves at once, unparked, and a
+  // parked piece that is complete waits for it
+  always_comb begin
+    for (int s = 0; s < ROW_SLOTS; s++) begin
+      done_hit[s] = result_leave[s] && live[s] && closed[s] && (inflight[s] == COUNTW'(1)) && !park0_valid[s] && !park1_valid[s] && (!final_flag[s] || egress_space);
+    end
+  end
+
+  assign result_done = |done_hit;
+  assign complete_any = (|complete) || result_done;
+  assign release_slot = result_done ? '0 : complete_pick;
+  assign finish = result_done ? done_hit : complete_pick;
+  assign finish_data = result_done ? result : release_data;
 
   // slot state
   always_ff @(posedge clk) begin
@@ -176,7 +192,7 @@ module spmv_acc_control #(
         if (head_hit[s] && new_row) begin
           live[s] <= 1'b1;
           closed[s] <= head_last;
-        end else if (complete_pick[s]) begin
+        end else if (finish[s]) begin
           live[s] <= 1'b0;
           closed[s] <= 1'b0;
         end else if (head_hit[s] && head_last) begin
@@ -219,16 +235,16 @@ module spmv_acc_control #(
     complete_final = 1'b0;
     complete_row = '0;
     for (int s = 0; s < ROW_SLOTS; s++) begin
-      complete_final = complete_final | (complete_pick[s] & final_flag[s]);
-      complete_row = complete_row | ({7{complete_pick[s]}} & slot_row[s]);
+      complete_final = complete_final | (finish[s] & final_flag[s]);
+      complete_row = complete_row | ({7{finish[s]}} & slot_row[s]);
     end
   end
 
   assign psum_write = complete_any && !complete_final;
   assign psum_write_addr = complete_row;
-  assign psum_write_data = release_data;
+  assign psum_write_data = finish_data;
   assign egress_push = complete_any && complete_final;
-  assign egress_data = release_data;
+  assign egress_data = finish_data;
   assign egress_row = complete_row;
 
   // slot rules

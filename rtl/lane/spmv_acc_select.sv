@@ -12,6 +12,7 @@ module spmv_acc_select #(
   input  logic                          result_valid,
   input  logic [63:0]                   result,
   input  logic [TAGW-1:0]               result_tag,
+  input  logic                          result_done,
 
   input  logic [ROW_SLOTS-1:0]          park0_valid,
   input  logic [ROW_SLOTS-1:0]          park1_valid,
@@ -138,8 +139,8 @@ module spmv_acc_select #(
   assign issue_slot = a_from_product ? product_hit : (pair_result_parked ? result_hit : drain_read);
   assign product_park0 = park_product ? (product_hit & ~park0_valid) : '0;
   assign product_park1 = park_product ? (product_hit & park0_valid) : '0;
-  assign result_park0 = park_result ? (result_hit & ~park0_valid) : '0;
-  assign result_park1 = park_result ? (result_hit & park0_valid) : '0;
+  assign result_park0 = (park_result && !result_done) ? (result_hit & ~park0_valid) : '0;
+  assign result_park1 = (park_result && !result_done) ? (result_hit & park0_valid) : '0;
   assign take0 = read0 | drain_read;
   assign take1 = read1;
 
