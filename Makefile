@@ -149,9 +149,13 @@ LANE_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(LANE_PLACED_NETLIST)
 CLUSTER_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(CLUSTER_PLACED_NETLIST),$(CLUSTER_RESULTS)/6_final.v)
 CHECK_NETLISTS = $(if $(filter placed,$(CHECK_STAGE)),placed-netlists)
 
-.PHONY: checks placed-netlists scan-shift fourstate bist-netlist flat-timing
+.PHONY: checks placed-netlists lane-latency scan-shift fourstate bist-netlist flat-timing
 
-checks: scan-shift fourstate bist-netlist flat-timing
+checks: lane-latency scan-shift fourstate bist-netlist flat-timing
+
+# row latency of one lane from its RTL against the plan's budget
+lane-latency:
+	python3 scripts/lane_latency.py --rtl $(LANE_RTL) --work $(CHECKS_DIR)/lane_latency --simulator '$(CHECK_SIMULATE)'
 
 # netlists of both placed levels
 placed-netlists: place-cluster
