@@ -33,7 +33,7 @@ SIGNOFF_FULL_JOBS ?= 4
 SIGNOFF_DIR := build/signoff
 
 CI_DIR ?= build/ci
-CI_STEPS := bump-sources bench-lane bench-cluster place-lane eq-lane early-lane early-cluster floorplan-check
+CI_STEPS := bump-sources bench-lane bench-cluster lane-latency place-lane eq-lane early-lane early-cluster floorplan-check
 
 .PHONY: all synth synth-lane synth-cluster synth-report cell-mix cell-mix-final sdc-check early-lane-synth early-cluster \
         design-check bench-lane bench-cluster eq-lane eq-lane-synth early-lane test ci \

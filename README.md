@@ -87,12 +87,12 @@ and the `signoff` command, which is the project's sign-off. Build outputs go to 
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run: testbench, coverage and mutants at both levels, the lane through global placement, equivalence of its netlist to the RTL, early sign-off of both levels, floorplan and scan targets |
+| `make test` | the CI run: testbench, coverage and mutants at both levels, the lane's row latency against its budget, the lane through global placement, equivalence of its netlist to the RTL, early sign-off of both levels, floorplan and scan targets |
 | `make synth` | synthesis of both levels |
 | `make route-cluster` | the lane and its views, then the cluster, to GDS |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` runs and the project's own checks |
 | `make handoff` | after `make signoff`: GDS, database, DEF, netlist, LEF, Liberty at three corners, the sign-off runs' SPEF of each corner and the SDC of each mode, for both levels in `build/handoff`, each file checked against the hashes that the whole runs recorded |
-| `make checks` | the project's own checks: scan shift through all 20 chains, four-state simulation, BIST on the final netlist, flat timing of the cluster with its lanes |
+| `make checks` | the project's own checks: the lane's row latency against its budget, scan shift through all 20 chains, four-state simulation, BIST on the final netlist, flat timing of the cluster with its lanes |
 | `make port-model` | the cluster's ports timed by its handed-off Liberty against flat timing |
 | `make clock-report`, `make pin-table` | clock arrival and skew at the port registers; pins by edge, layer and offset |
 | `make drop-map` | drop maps of each level and rail from the whole sign-off runs |
