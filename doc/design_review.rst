@@ -7,7 +7,8 @@ accumulator's select rules, and recomputed its budgets. Findings 1 to 11 come fr
 and were fixed in the plan. A second review of the corrected plan found cases R1 to R6, which
 were settled before the RTL was written. The plan and the interface document carry every fix,
 in the form in which the RTL implements it. Row 12 is a case of the design as built, found when
-the lane's measured latency was set against its budget, and it has no fix.
+the lane's measured latency was set against its budget, and fixed in the lane's RTL after the
+freeze.
 
 A run is named by its plusargs on the cluster testbench (``make bench-cluster`` runs all twelve).
 Every run passes on the RTL as built. The dense-band run ``+test=workload`` measures
@@ -102,10 +103,11 @@ largest row_latency_cycles of all runs is 51, in ``+test=short``.
    * - 10
      - The tail reduction takes 22 cycles, not 18, and the latency total is 41.
      - minor
-     - The latency table was corrected. As built the tail takes 23 cycles and a long row 43,
-       which the plan records against the budget.
-     - row_latency_cycles in ``+test=workload`` (46), ``+test=short`` (51), ``+test=random
-       +seed=2`` (44), ``+test=errors`` (46) and ``+test=reset`` (44), all passing
+     - The latency table was corrected. The tail was first built with 23 cycles; since the
+       change of ``runs/23_result_bypass.rst`` it takes the budget's 22, and a long row 41.
+     - ``make lane-latency`` (tail 22, long row 32 in the lane); row_latency_cycles in
+       ``+test=workload`` (45), ``+test=short`` (54), ``+test=random +seed=2`` (44),
+       ``+test=errors`` (45) and ``+test=reset`` (43), all passing
    * - 11
      - The row status field of the row-sum beat had no storage, because the reorder entries
        hold only the sum.
@@ -178,19 +180,19 @@ largest row_latency_cycles of all runs is 51, in ``+test=short``.
        ``+test=random +seed=2`` with groups of 16 rows and W = 16 (passes, row_latency_cycles
        44)
    * - 12
-     - As built a long row takes 43 cycles, two more than its budget. A long row whose final
-       record arrives late, with 15 rows above it already finished under the window rule at
-       W = 16, releases its last follower 43 + 15 = 58 cycles after that record.
+     - As first built a long row took 43 cycles, two more than its budget. A long row whose
+       final record arrives late, with 15 rows above it already finished under the window rule
+       at W = 16, released its last follower 43 + 15 = 58 cycles after that record by the count.
      - moderate
-     - None. W stays 16 at reset, because a pointer beat of 16 empty final rows needs a window
-       of 16 for its tokens. The case proved shorter than the count, because the top-level part
-       of the path takes 4 to 6 cycles against its budget of 9.
-     - ``+test=late_long`` and ``+test=short``, row_latency_cycles 55. The directed mid-pass
-       token stream of ``+test=latency_random`` finds the worst case against the count: 16
-       tokens taken directly behind four long rows leave their last 57 cycles after their
-       pointer beat (71 before the port held token beats, ``runs/18_token_port_hold.rst``), so
-       the two cycles of the long row over its budget break the target by one. The random
-       streams of the same run reach 52.
+     - An adder result that ends a row's piece leaves the lane without parking, so a long row
+       takes the budget's 41 cycles, and 41 + 15 = 56 by the count. W stays 16 at reset,
+       because a pointer beat of 16 empty final rows needs a window of 16 for its tokens.
+     - ``+test=late_long`` and ``+test=short``, row_latency_cycles 54. The directed mid-pass
+       token stream of ``+test=latency_random`` is the worst case that the runs find against the
+       count: 16 tokens taken directly behind four long rows leave their last 55 cycles after
+       their pointer beat (57 before the change, 71 before the port held token beats,
+       ``runs/18_token_port_hold.rst``, ``runs/23_result_bypass.rst``). The random streams of the
+       same run reach 51.
    * - 13
      - A pass of 100 empty final rows ahead of one row with nonzeros. Pointer beats were taken
        16 rows at a time before the pass's x segment and every 6 to 8 cycles after it, while the

@@ -233,8 +233,8 @@ events. The sums of a block without any nonzero are not bound.
 
 When the final record of a long row at full rate arrives late, with 15 rows above it already
 finished under the window rule, the last of those rows leaves after the long row and the 14
-others. The plan's count for this case is 58 cycles. The testbench builds it and measures
-55 cycles, because the top-level part of the path is 4 to 6 cycles against its budget of 9.
+others. The plan's count for this case is 56 cycles. The testbench builds it and measures
+54 cycles, because the top-level part of the path is 4 to 6 cycles against its budget of 9.
 
 Arithmetic
 ----------
@@ -310,7 +310,7 @@ tokens that wait behind a row whose records follow the held beat, since the stre
 them within W - 1 rows of it. A pointer beat with tokens that the port takes while it is open
 is taken before D counts the rows ahead of it, and meets the latency bound only when those rows
 leave room for its tokens: directly behind long rows whose final records it follows, its last
-token leaves 57 cycles after it. LAT and PACE_LIMIT are fields of the PACE register. PACE_LIMIT must not be set below
+token leaves 55 cycles after it. LAT and PACE_LIMIT are fields of the PACE register. PACE_LIMIT must not be set below
 LAT, because every in-order final record would then wait for ever. A lane also holds the stream
 while its input FIFO has fewer than 4 free entries, which happens when all of its row slots are
 in use or its sums wait on the collector.

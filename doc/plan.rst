@@ -262,20 +262,28 @@ A row of at most three nonzeros has a tail of at most two additions in sequence,
 rows is limited by the output, one sum a cycle, and the time such a row waits at the output is
 bounded by pacing, below.
 
-The lane as built takes 34 cycles for a long row, two more than the 32 of its budget, and
-23 cycles for its tail, one more than the budget's 22, so a long row takes 43 cycles from the
-west edge to the east edge. Every row of the cluster testbench stays within the target.
+The lane as built takes 32 cycles for a long row and 22 for its tail, as budgeted, so a long row
+takes 41 cycles from the west edge to the east edge. An adder result that ends a row's piece goes
+to the lane's output queue, or to the partial-sum buffer, in the cycle it leaves the adder, without
+parking, and a parked piece that is complete in the same cycle waits one cycle for it. Every row of
+the cluster testbench stays within the target. ``make lane-latency`` counts, for rows of 1 to 64
+nonzeros taken alone by one lane at one record a cycle, the cycles from the cycle that the row's
+last record is taken to the first cycle of its sum at the lane's port, and the tail from the cycle
+its last product leaves the multiplier to the cycle its sum enters the output queue.
 
 =========================================== ====== ======== ==========================================
 Path                                        Budget Measured Source
 =========================================== ====== ======== ==========================================
-lane alone, row of 32 or 64 at full rate    32     34       lane RTL simulated alone, port to sum
-lane alone, tail after the last select      22     23       lane RTL simulated alone
-lane alone, row of one nonzero              11     11       lane RTL simulated alone
-cluster, dense-band run                     41     46       ``+test=workload``, row_latency_cycles
-cluster, largest of every run without       56     51       ``+test=short``, row_latency_cycles
-backpressure
+lane alone, row of 32 or 64 at full rate    32     32       ``make lane-latency``
+lane alone, tail of a row of 32 or 64       22     22       ``make lane-latency``
+lane alone, row of one nonzero              11     11       ``make lane-latency``
+cluster, dense-band run                     41     45       ``+test=workload``, row_latency_cycles
+cluster, largest of every run without       56     55       ``+test=latency_random``,
+backpressure                                                row_latency_cycles
 =========================================== ====== ======== ==========================================
+
+Before the change of ``runs/23_result_bypass.rst`` the lane took 33 cycles for a long row and
+23 for its tail by the same count.
 
 Admission limits
 ~~~~~~~~~~~~~~~~
@@ -292,22 +300,19 @@ at most three nonzeros, whose stream the output limits, the prediction exceeds t
 pipeline by 10 cycles, and this margin absorbs the cycles that a final record waits at the
 admission point.
 
-LAT stays 41 although a long row takes 43 cycles as built. Pacing holds records back only
-when the output limits the stream, which happens with short rows. A stream of long rows reaches
-the output at less than one sum a cycle, so its rows do not queue there and each leaves after
-its own pipeline, 43 cycles, within the target. A LAT of 43 would only hold short rows back
-sooner. PACE_LIMIT stays 54, because the path in front of the admission point is as budgeted.
+A stream of long rows reaches the output at less than one sum a cycle, so its rows do not queue
+there and each leaves after its own pipeline, 41 cycles, within the target. PACE_LIMIT is 54,
+because the path in front of the admission point is as budgeted.
 
 A final record that arrives late, for a row s below the highest admitted row, is admitted
 without waiting, because waiting could deadlock the stream. Up to W - 1 rows above s can already
 be waiting in the reorder buffers, since the stream rule lets their final records in while s
 is the lowest unsent one. Row s leaves within its own pipeline of its entry, and the W - 1 rows
 behind it leave one a cycle after it. With the budget's 41 cycles, 41 + W - 1 <= 56 gives
-W <= 16. With the 43 cycles of a long row as built, a late long row behind 15 finished rows
-would leave its last follower 43 + 15 = 58 cycles after its entry by this count. The reset value
+W <= 16. The reset value
 of W is 16, because a pointer beat of 16 empty rows that are all final places 16 tokens in the
 stream at once, and the window rule needs a window of 16 for them. The testbench run
-``late_long`` builds the case and measures 55 cycles, since the top-level part of the path takes
+``late_long`` builds the case and measures 54 cycles, since the top-level part of the path takes
 4 to 6 cycles against the budget's 9. W may be raised to 512, the depth of the reorder buffers,
 for streams that do not need the latency target.
 
@@ -318,8 +323,8 @@ beat's tokens while the beat is offered, holds a beat with tokens while D leaves
 tokens, and takes no beat behind one until its tokens are counted. The interface specification
 gives the exact rule. Because ``nz_ready`` comes from a flip-flop, a beat with tokens that
 follows the final records of long rows while the port is open is taken before they count, and
-its last token leaves 16 cycles after those rows: 41 + 16 - 2 = 55 cycles with the budget's
-long row, 57 as built (``runs/18_token_port_hold.rst``).
+its last token leaves 16 cycles after those rows: 41 + 16 - 2 = 55 cycles, as the directed
+mid-pass stream of ``+test=latency_random`` measures (``runs/23_result_bypass.rst``).
 
 Throughput
 ~~~~~~~~~~
@@ -629,4 +634,10 @@ Commit       Change                                   Reason
 b16dba7      distributor: the nonzero port takes      failing run ``empty_rows``, 137 cycles
              pointer beats with tokens only as fast   against 56 (``runs/12_empty_row_latency.rst``)
              as the tokens can leave
+44ac88b      distributor: a pointer beat with tokens  failing run ``latency_random``, 71 cycles
+             closes the port until its tokens are     against 56 (``runs/18_token_port_hold.rst``)
+             counted, and waits at the port until
+             they fit behind the rows in flight
+cb88f1f      lane: an adder result that ends its      failing run ``latency_random``, 57 cycles
+             piece leaves without parking             against 56 (``runs/23_result_bypass.rst``)
 ============ ======================================== ==========================================
