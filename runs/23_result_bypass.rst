@@ -1,0 +1,72 @@
+Adder results that leave without parking
+========================================
+
+The lane change that answers the last failing stream of ``runs/18_token_port_hold.rst`` (RTL
+change after the freeze, commit cb88f1f; reason: the failing bench run ``+test=latency_random
++seed=1 +seeds=4``, 57 cycles against 56).
+
+Cause
+-----
+
+The mid-pass stream puts a pointer beat of 16 tokens directly behind the final records of four
+long rows, one in each lane, so its last token leaves 16 cycles after those rows, and the run
+reaches the target only if a long row takes no more than its budget of 41 cycles. A simulation
+of the lane's accumulator in that stream (lane 0, block 0) showed two cycles beyond the budget:
+
+- the adder result that ends a row was first written to its slot's parking register, and left
+  for the output queue one cycle later, when the slot was found complete;
+- in the cycle in which the long row's last result parked, a token of a later row was complete
+  in another slot and took the single path to the output queue, so the long row waited one more
+  cycle.
+
+Change
+------
+
+In ``spmv_acc_control`` an adder result leaves at once, unparked, when it ends its slot's piece:
+the slot is live and closed, the result is its only value in flight and nothing is parked in it,
+and, for a final piece, the output queue has room. It goes to the output queue, or for a piece
+that is not final to the partial-sum buffer, in the cycle it leaves the adder, and a parked piece
+that is complete in the same cycle waits one cycle for it. ``spmv_acc_select`` does not park the
+result that leaves. A row of one nonzero, whose only value is a product, still parks before it
+leaves.
+
+Results
+-------
+
+``make lane-latency`` (new, part of ``make checks``): rows of 1 to 64 nonzeros taken alone by one
+lane at one record a cycle, cycles from the last record taken to the first cycle of the sum at the
+lane's port, and the tail from the last product to the output queue. The check fails on the lane
+of the commit before cb88f1f.
+
+================== ================ ================ ======
+Row                Before (port,    After (port,     Budget
+                   tail)            tail)
+================== ================ ================ ======
+1 nonzero          11, 1            11, 1            11
+2 nonzeros         17, 7            16, 6            32
+3 nonzeros         22, 12           21, 11           32
+16 nonzeros        32, 22           31, 21           32
+32, 33, 64         33, 23           32, 22           32, 22
+================== ================ ================ ======
+
+The cluster bench, all twelve runs, on the changed RTL in the event simulator and in a Verilator
+build with the sign-off bench's options (scratch runs, not sign-off runs): every run passes in
+both. The figures are the Verilator build's; the event simulator gives the same, except 49 for
+``+test=reset`` (50 before the change in that simulator).
+
+========================================== ======================= ======================= =======
+Run                                        Before (cycles)         After (cycles)          Limit
+========================================== ======================= ======================= =======
+mid-pass tokens, blocks 0 to 4             35, 57, 55, 57, 52      35, 55, 54, 55, 51      56
+latency_random, seeds 1 to 4               52, 52, 49, 51          50, 51, 48, 50          56
+``+test=short``: late_long, empty_rows     55, 39                  54, 38                  56
+``+test=workload``, row_latency_cycles     46                      45                      56
+``+test=workload``, nonzeros_per_cycle     4.0000 (3.9485)         4.0000 (3.9485)         4.0
+``+test=errors``, ``+test=random +seed=2`` 46, 45                  45, 44                  56
+``+test=reset``                            44                      43                      56
+========================================== ======================= ======================= =======
+
+``make row-slots`` on the changed RTL: all ten runs pass at ROW_SLOTS 12 and 24, the latency run
+included (55 cycles at both sizes). ``+test=workload`` gives 4.0000 nonzeros a cycle and 45
+cycles at both sizes; ``+test=passes`` at 12 fills all 12 slots and waits 211 cycles for a free
+slot in all (20 before), and at 24 holds at most 18 slots (14 before), with every sum checked.
