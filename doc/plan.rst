@@ -218,13 +218,15 @@ row every four cycles in each lane, and they need no more than rows of four. The
 n = 4, with 8 slots busy. ROW_SLOTS is planned at 16, twice that, to cover an egress that waits
 on the collector. Values from 12 to 24 are accepted.
 
-ROW_SLOTS is 16. With it the lane synthesizes to 24,158 cells, at its estimate of 25,000, so
+ROW_SLOTS is 16. With it the lane synthesized to 24,158 cells at the freeze and synthesizes to
+24,279 since the change of ``runs/23_result_bypass.rst``, at its estimate of 25,000, so
 the floorplan below rests on the planned size. The lane RTL also passes lint with 12 and 24, and
 ``make row-slots`` runs the cluster bench's short runs with every lane at 12 and at 24, every sum
 checked. Every figure in this document is for 16. The bench uses more slots than the count above:
 ``+test=passes`` holds 14 at once, and ``+test=errors`` fills all 16 of lane 0 (19 at 24), because
-the egress waits on the collector there. At 12, ``+test=passes`` waits 20 cycles for a free slot,
-and no throughput or latency figure moves (``runs/19_row_slots_range.rst``).
+the egress waits on the collector there. At 12, ``+test=passes`` waits 211 cycles for a free slot
+in all (20 before the change of ``runs/23_result_bypass.rst``), and no throughput or latency figure
+moves (``runs/19_row_slots_range.rst``, ``runs/23_result_bypass.rst``).
 
 ========================== ===========================================
 Item                       Value

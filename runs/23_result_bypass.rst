@@ -70,3 +70,55 @@ latency_random, seeds 1 to 4               52, 52, 49, 51          50, 51, 48, 5
 included (55 cycles at both sizes). ``+test=workload`` gives 4.0000 nonzeros a cycle and 45
 cycles at both sizes; ``+test=passes`` at 12 fills all 12 slots and waits 211 cycles for a free
 slot in all (20 before), and at 24 holds at most 18 slots (14 before), with every sum checked.
+
+Rebuild and sign-off
+--------------------
+
+Both levels were rebuilt from the changed RTL at 4 threads. The lane synthesizes to 24,279 cells
+(24,158 before) and places 29,488; the cluster, synthesized again against the lane's new views,
+to 26,521 (26,729 before) and places 51,960. The cluster's ECO stage found nothing to repair.
+``make signoff`` on a clean checkout of commit 717f610 built both levels to the same GDS, DEF and
+netlists, byte for byte, as the working build from which the figures were recorded.
+
+Figures of the lane's whole run (SIGNOFF PASS) and of the cluster's figure checks, which
+``--record`` wrote to ``runs/signoff.csv``, against the whole runs of ``runs/22_release.rst``:
+
+============================== ============================ ============================
+Figure                         Before (commit eb4140e)      After
+============================== ============================ ============================
+lane setup at SS               +157.4 ps                    +53.9 ps
+lane hold at FF                +9.0 ps                      +7.8 ps
+lane drop VDD, VSS             0.376%, 0.410%               0.790%, 0.697% (of 0.8%)
+lane power                     29.33 mW                     29.29 mW
+cluster setup at SS            +41.7 ps                     +51.3 ps
+cluster hold at FF             +5.4 ps                      +3.0 ps
+cluster drop VDD, VSS          0.873%, 0.973%               0.875%, 0.975% (of 1.6%)
+cluster power                  135.77 mW                    135.61 mW
+flat timing, setup SS, hold FF +41.3 ps, +5.4 ps            +53.4 ps, +3.0 ps
+SLVT share, lane and cluster   1.5%, 15.4%                  0.9%, 18.4%
+============================== ============================ ============================
+
+What limits each:
+
+- Lane setup: the adder's rounding stage, ``u_acc.u_add.stage4_significand[0]`` to
+  ``u_acc.u_add.s[51]``. The sum register ``s`` now also drives the output queue and the
+  partial-sum buffer's write data, and the placement moved it; the path is not new logic.
+- Lane hold: a scan path between neighbours, ``u_egress.g_entry[0].data[7]`` to the scan input of
+  ``u_acc.u_slots.g_slot[13].value1[36]``.
+- Cluster setup: ``nz_data[460]`` to ``u_distributor.token_pending``, the port's token
+  detection of ``runs/18_token_port_hold.rst``, inside its 500 ps input budget.
+- Cluster hold: a scan path between neighbours, ``u_distributor.block_high[8]`` to the scan input
+  of ``u_distributor.u_staging.position[53]``.
+- Lane drop: a hot spot at (26.1, 52.6) um, where a clock leaf buffer of the gather stage and two
+  repair buffers sit at the east end of three short rows, between the value FIFO above and the
+  first x buffer's halo to the east. Those rows end at x = 26.35 um, at the halo, short of the
+  M5 strap at 27.5 um, and the routed DEF has M5 straps over them only at x = 11.3 um and
+  16.5 to 16.7 um, so the current runs 10 to 15 um along the M1 and M2 rails. The drop is
+  within the 0.8% share, with 1.2% of it to spare; the lane's grid was left as it is in this
+  release. A strap at the halo's edge, or a placement blockage over the last microns of those
+  rows, would remove the hot spot and costs a rebuild of both levels.
+
+The first run of the cluster's figure checks counted each lane at its Liberty power, 18.5 mW in
+all, because its power check ran before the lane's whole run had written its report. The power
+and drop checks were run again once it had (135.61 mW), and only that run's figures were
+recorded. ``make signoff`` runs the cluster only after the lane's run has ended.

@@ -37,3 +37,4 @@ the first column.
    20_cluster_setup_margin.rst, cluster, routed, -2.26 / +31.56, 0, +3.89 / +5.98 ps, n/a, 0, n/a
    21_cluster_m7_pitch.rst, cluster, routed and drop only, +39.95, 0, +7.96 ps, n/a, 0, n/a
    22_release.rst, both, clean make signoff and release runs, +41.7 (cluster) / +157.4 (lane), 0, +5.4 / +9.0 ps (FF), n/a, 0, "6,419 um2, 73.2%"
+   23_result_bypass.rst, both, "testbench, rebuild, clean make signoff", +53.9 (lane) / +51.3 (cluster), 0, +7.8 / +3.0 ps (FF), n/a, 0, "6,476 um2, 73.2%"
