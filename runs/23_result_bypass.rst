@@ -77,8 +77,13 @@ Rebuild and sign-off
 Both levels were rebuilt from the changed RTL at 4 threads. The lane synthesizes to 24,279 cells
 (24,158 before) and places 29,488; the cluster, synthesized again against the lane's new views,
 to 26,521 (26,729 before) and places 51,960. The cluster's ECO stage found nothing to repair.
-``make signoff`` on a clean checkout of commit 717f610 built both levels to the same GDS, DEF and
-netlists, byte for byte, as the working build from which the figures were recorded.
+``make signoff`` on a clean checkout of commit 717f610 (build folder empty, 4 threads, 00:42 to
+03:59 UTC, exit 0) built both levels to the same GDS, DEF and netlists, byte for byte, as the
+working build from which the figures were recorded. Its whole runs give SIGNOFF PASS for the lane
+(29 passed) and for the cluster (30 passed; not applicable: frozen, antenna, rebuilt, faults),
+and every project check passes: the lane's latency, scan shift through all 20 chains, four-state
+at both levels, BIST of all 23 macros on the final netlists with each stuck macro found, flat
+timing (setup +53.4 ps at SS, hold +3.0 ps at FF, every mode) and the SLVT share.
 
 Figures of the lane's whole run (SIGNOFF PASS) and of the cluster's figure checks, which
 ``--record`` wrote to ``runs/signoff.csv``, against the whole runs of ``runs/22_release.rst``:
@@ -122,3 +127,18 @@ The first run of the cluster's figure checks counted each lane at its Liberty po
 all, because its power check ran before the lane's whole run had written its report. The power
 and drop checks were run again once it had (135.61 mW), and only that run's figures were
 recorded. ``make signoff`` runs the cluster only after the lane's run has ended.
+
+Release bars
+------------
+
+On the working build, whose GDS, DEF and netlists equal those of the clean ``make signoff`` byte
+for byte, and with ``runs/signoff.csv`` as committed in 717f610:
+
+- ``signoff run signoff/spmv_lane.toml --release`` (folder ``build/signoff/lane_release``):
+  SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults.
+- ``signoff run signoff/spmv_cluster.toml --release`` (folder ``build/signoff/cluster_release``,
+  at low priority beside the clean run): SIGNOFF PASS, 30 passed; not applicable: frozen,
+  antenna, rebuilt, faults. Coverage 98.86% of lines and 98.81% of branches; 29 of 30 mutants
+  caught, 20 of 20 in control logic. The survivor is lane 1's reset synchronizer stage ``meta``
+  stuck at 1, which releases that lane's reset one edge early while the lane is still held idle
+  behind the closed ports, so that no port shows it (``runs/09_mutants.rst``).

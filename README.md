@@ -11,71 +11,64 @@ AHB-Lite register block and a memory BIST controller, 23 SRAM macros in all. The
 
 ## Status
 
-**Release 1.0.** The design is not signed off. The lane is: its whole sign-off run gives SIGNOFF
-PASS, and so does its run with the release bars. The cluster's whole run gives SIGNOFF OPEN:
-every check passes except those listed in `signoff/pending`, which all come from one bench run.
+**Release 1.1. Both levels are signed off.** One `make signoff` on a clean checkout of commit
+717f610 gives SIGNOFF PASS for the lane `spmv_lane` and for the cluster `spmv_cluster`, and every
+one of the project's own checks passes. The lane's run with the release bars also gives SIGNOFF
+PASS, and so does the cluster's run with those bars on the same layouts. `signoff/pending` is
+empty.
 
-- Row latency. The directed mid-pass token stream of the bench run `+test=latency_random`
-  reaches 57 cycles against the 56-cycle target: 16 empty-row tokens taken directly behind four
-  long rows leave their last 57 cycles after their pointer beat. The distributor now holds token
-  beats at its port (71 cycles before), and the random streams of the run reach 52; the last
-  cycle comes from the long row's pipeline, 43 cycles as built against its budget of 41
-  (`runs/18_token_port_hold.rst`). While this run fails, the command's coverage and mutants
-  checks of the cluster cannot run, and the gate-level runs of the latency run fail as the RTL
-  does. Measured with that run left out, outside sign-off, coverage is 98.9% of lines and 98.8%
-  of branches, and 29 of 30 and 18 of 20 mutants are caught.
-- The cluster's figures moved from those recorded (power 149.9 to 135.8 mW, synthesized cells
-  25,607 to 26,729), so its `record` item is open until a whole run records them.
+Release 1.0 left the cluster open on one bench run: the mid-pass token stream of
+`+test=latency_random` reached 57 cycles against the 56-cycle target, because a long row took 43
+cycles against its budget of 41. The lane now sends an adder result that ends a row to its
+output without parking it first, so a long row takes its budget, and the stream reaches 55
+(`runs/23_result_bypass.rst`). This is the third RTL change after the freeze; all three have
+their reasons in `runs/` and are listed in "Ogaki-SpMV cluster plan", section RTL freeze.
 
-Everything else passes at both levels in the whole runs of `make signoff`: timing in every mode
-and corner, slew and capacitance with no ECO, the drop analysis, DRC, LVS, equivalence, the
-outline goals, and the project's own checks (scan shift through all 20 chains, four-state, BIST
-of all 23 macros on the final netlists with each stuck macro found, flat timing of the cluster
-with its lanes, and the SLVT share).
+Margins that are thin, though met:
 
-The RTL is frozen at the commit that `doc/plan.rst` names. The two changes since, both in the
-distributor's handling of empty-row tokens, have their reasons in `runs/12_empty_row_latency.rst`
-and `runs/18_token_port_hold.rst`.
+- The lane's VDD drop is 0.790% against its 0.8% share, at a hot spot of a clock leaf buffer and
+  two buffers at the east end of three rows that stop at an x buffer's halo, at (26.1, 52.6) um,
+  10 to 15 um along the rails from the nearest M5 strap (`runs/23_result_bypass.rst`). The lane's
+  grid was not changed in this release.
+- Hold at FF is +7.8 ps in the lane and +3.0 ps in the cluster, both on scan paths between
+  neighbouring flip-flops.
 
 ## Targets and results
 
-Every figure is from one `make signoff` on a clean checkout of commit eb4140e (build folder
+Every figure is from one `make signoff` on a clean checkout of commit 717f610 (build folder
 empty, 4 threads): the lane's whole run `build/signoff/spmv_lane`, the cluster's
 `build/signoff/spmv_cluster`, and the project's checks after them. The commits after it change
-the testbench (three checks for surviving mutants, and the reset check judged on the values
-before the clock edge), the hand-off and report targets, and documents, but no RTL, constraint
-or layout script. A second `make signoff` on commit 3d7a818, which holds those testbench
-changes, built both levels to the same GDS and DEF, byte for byte, and its lane run passed; its
-cluster run was still in DRC at this commit (`runs/22_release.rst`). The bench figures are from
-`+test=workload` and the largest over the runs that pass.
+documents only. The bench figures are from `+test=workload` and the largest over the runs that
+check latency.
 
 | Target | Limit | Lane | Cluster | Source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +157.4 ps | +41.7 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
-| hold at FF | >= 0 | +9.0 ps | +5.4 ps | whole sign-off runs |
-| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +41.3 ps at SS, hold +5.4 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +53.9 ps | +51.3 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
+| hold at FF | >= 0 | +7.8 ps | +3.0 ps | whole sign-off runs |
+| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +53.4 ps at SS, hold +3.0 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
 | uncertainty, port budgets | 40/10 ps; 560, 500, 1,000 ps | in the SDC, `sdc` check passes | same | whole sign-off runs |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met, with no ECO (the ECO stage found nothing to repair) | sign-off `electrical` |
 | throughput, dense-band workload | 4.0 nonzeros a cycle | | 4.0000 (stream 3.9485) | bench `+test=workload` |
-| row latency without backpressure | 56 cycles | | 55 in the runs that pass, 57 in the mid-pass token stream (open) | bench, every latency-checked run |
+| row latency without backpressure | 56 cycles | long row 32 of its 32 | 55, in the mid-pass token stream; 45 in the dense band | bench, every latency-checked run; `make lane-latency` |
 | slot compare and select | one cycle | one cycle by design | | `runs/01_first_placement.rst` |
-| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.41% (VSS) | 0.97% VSS, 0.87% VDD, at the row-pointer buffer | sign-off `ir` |
-| the same at 1.25 times that power | 3% for both levels together | 0.51% | 1.22% VSS, 1.09% VDD; 1.73% for both levels | scaled, static drop is linear |
+| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.790% VDD, 0.697% VSS | 0.975% VSS, 0.875% VDD, at the row-pointer buffer | sign-off `ir` |
+| the same at 1.25 times that power | 3% for both levels together | 0.99% VDD | 1.22% VSS, 1.09% VDD; both levels 2.09% VSS, 2.08% VDD | scaled, static drop is linear |
+| bench coverage; mutants caught (control logic) | sign-off limits | 98.2% of lines, 98.6% of branches; 28 of 30 (18 of 20) | 98.9% of lines, 98.8% of branches; 29 of 30 (20 of 20) | sign-off `coverage`, `mutants` |
 | memory BIST on all 23 macros, final netlist | passes | | passes, done after 5,133 cycles, each stuck macro found | `make bist-netlist` |
 | scan shift, 20 chains at 10 ns; four-state | passes | 4 chains; passes | 20 chains, 26,106 flops; passes | `make scan-shift`, `make fourstate` |
-| SLVT share of cells | at most 28% | 1.5% | 15.4% | `make cell-mix-final` |
+| SLVT share of cells | at most 28% | 0.9% | 18.4% | `make cell-mix-final` |
 | DRC and LVS | clean | clean, passes | clean, LVS passes | whole sign-off runs |
 | outline | 12,500 to 12,600 um2; 79,900 to 80,100 um2 | 12,549 um2 | 80,000 um2 | sign-off `goals` |
-| cells | 25,000 and 13,000 estimated | 24,158 synthesized, 29,261 placed | 26,729 synthesized, 51,337 placed; 123,299 with the four lanes | synthesis, sign-off `size` |
+| cells | 25,000 and 13,000 estimated | 24,279 synthesized, 29,488 placed | 26,521 synthesized, 51,960 placed; 123,575 with the four lanes | synthesis, sign-off `size` |
 
 The drop figures rest on the specification's macro power and on typical-only SRAM views, so they
-are estimates. The cluster's figures count the lanes at their own run's 29.3 mW each, 135.8 mW in
+are estimates. The cluster's figures count the lanes at their own run's 29.3 mW each, 135.6 mW in
 all. Drop maps of the cluster (worst drop red at the 1.6% share):
 <img src="doc/images/spmv_cluster_drop_VSS.png" alt="VSS drop map of the cluster" width="100">
 <img src="doc/images/spmv_cluster_drop_VDD.png" alt="VDD drop map of the cluster" width="100">
 
-Runs with the release bars (`signoff run signoff/NAME.toml --release`) are recorded in
-`runs/22_release.rst`. The hand-off views, the drop results and what integration needs are in
+With the release bars (`signoff run signoff/NAME.toml --release`), both levels give SIGNOFF PASS
+on the same layouts (`runs/23_result_bypass.rst`; Release 1.0's runs are in `runs/22_release.rst`). The hand-off views, the drop results and what integration needs are in
 `doc/integration.rst`.
 
 ## Building and testing
