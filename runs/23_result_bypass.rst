@@ -83,7 +83,9 @@ working build from which the figures were recorded. Its whole runs give SIGNOFF 
 (29 passed) and for the cluster (30 passed; not applicable: frozen, antenna, rebuilt, faults),
 and every project check passes: the lane's latency, scan shift through all 20 chains, four-state
 at both levels, BIST of all 23 macros on the final netlists with each stuck macro found, flat
-timing (setup +53.4 ps at SS, hold +3.0 ps at FF, every mode) and the SLVT share.
+timing (setup +53.4 ps at SS, hold +3.0 ps at FF, every mode) and the SLVT share. ``make
+handoff`` on that build then passed at both levels (14 files each, every one that a whole run
+read equal to the hash that it recorded).
 
 Figures of the lane's whole run (SIGNOFF PASS) and of the cluster's figure checks, which
 ``--record`` wrote to ``runs/signoff.csv``, against the whole runs of ``runs/22_release.rst``:
