@@ -84,8 +84,9 @@ working build from which the figures were recorded. Its whole runs give SIGNOFF 
 and every project check passes: the lane's latency, scan shift through all 20 chains, four-state
 at both levels, BIST of all 23 macros on the final netlists with each stuck macro found, flat
 timing (setup +53.4 ps at SS, hold +3.0 ps at FF, every mode) and the SLVT share. ``make
-handoff`` on that build then passed at both levels (14 files each, every one that a whole run
-read equal to the hash that it recorded).
+handoff`` on that build then passed at both levels: 14 files each, of which the lane's 14 and the
+cluster's 10 that the whole runs read equal the hashes those runs recorded, and the cluster's
+timing views are written in one session per corner.
 
 Figures of the lane's whole run (SIGNOFF PASS) and of the cluster's figure checks, which
 ``--record`` wrote to ``runs/signoff.csv``, against the whole runs of ``runs/22_release.rst``:
