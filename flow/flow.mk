@@ -50,7 +50,7 @@ cluster_stage_inputs = \
 	3_3_place_gp:$(FLOW_SCRIPTS)/common/global_place.tcl \
 	3_5_place_dp:$(FLOW_SCRIPTS)/common/placed.tcl \
 	4_1_cts:$(FLOW_SCRIPTS)/common/cts_setup.tcl,$(FLOW_SCRIPTS)/common/cts.tcl,$(CLUSTER_SDC) \
-	6_report:$(FLOW_SCRIPTS)/common/final_report.tcl
+	6_report:$(FLOW_SCRIPTS)/common/final_report.tcl,$(FLOW_SCRIPTS)/cluster/eco.tcl
 
 # a level's inputs outside the build, which the stock flow would otherwise run again by their dates: $(1) level
 comma := ,
@@ -101,8 +101,9 @@ define flow_gds
 endef
 
 # ECO on the routed database, which writes the final views again: once after each final report,
-# or when the ECO script's content differs from the sum kept when it last ran: $(1) level,
-# $(2) results folder, $(3) ECO script
+# or when the ECO script's content differs from the sum kept when it last ran. The ECO script is also
+# an input of the final report, so that a changed ECO starts again from the database before the last
+# one: $(1) level, $(2) results folder, $(3) ECO script
 define flow_eco
 	eco_log=$(FLOW_BUILD)/$(1)/logs/asap7/$$(basename $$(dirname $(2)))/base/6_eco.log; \
 	report_log=$(FLOW_BUILD)/$(1)/logs/asap7/$$(basename $$(dirname $(2)))/base/6_report.log; \

@@ -53,7 +53,8 @@ export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_R
 export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/cts.tcl
-# hold margin in ps: flat timing read hold inside a block 4 to 6 ps worse than the block alone
+# hold margin in ps: a larger one left global routing congested beside lane 1, so the ECO stage
+# takes hold to its target on the routed database (runs/24_drop_and_hold.rst)
 export HOLD_SLACK_MARGIN = 8
 # setup repair aims 20 ps above zero, and hold repair may not take a path below that: without it hold
 # buffers at shared endpoints left the worst path at -2.3 ps in the flow (runs/20_cluster_setup_margin.rst)

@@ -12,13 +12,17 @@ set eco_spef $::env(RESULTS_DIR)/6_eco_check.spef
 write_spef $eco_spef
 read_spef $eco_spef
 
-# targets by query: nets over a slew or capacitance limit, and hold misses at any corner
+# targets by query: nets over a slew or capacitance limit, and paths under the hold target at any
+# corner. Routing takes most of the flow's 8 ps of hold margin, so hold is brought back to 10 ps here,
+# on parasitics that read within 0.2 ps of sign-off's (runs/24_drop_and_hold.rst)
+set hold_target 10.0
 report_check_types -max_slew -max_cap -violators
 set slew_count [sta::max_slew_violation_count]
 set cap_count [sta::max_capacitance_violation_count]
 set hold_slack [sta::worst_slack -min]
-puts [format "eco: %d slew and %d capacitance misses, worst hold slack %.2f ps" $slew_count $cap_count $hold_slack]
-if {$slew_count == 0 && $cap_count == 0 && $hold_slack >= 0} {
+puts [format "eco: %d slew and %d capacitance misses, worst hold slack %.2f ps against a target of %.1f ps" \
+  $slew_count $cap_count $hold_slack $hold_target]
+if {$slew_count == 0 && $cap_count == 0 && $hold_slack >= $hold_target} {
   puts "eco: nothing to repair"
   puts "eco: done"
   exit
@@ -47,8 +51,8 @@ global_route -start_incremental
 if {$slew_count > 0 || $cap_count > 0} {
   repair_design
 }
-if {$hold_slack < 0} {
-  repair_timing -hold -hold_margin 2
+if {$hold_slack < $hold_target} {
+  repair_timing -hold -hold_margin [expr {$hold_target + 2.0}]
 }
 foreach inst $held {
   if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {

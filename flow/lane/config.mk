@@ -58,8 +58,9 @@ export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_R
 export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/cts.tcl
-# hold margin in ps: flat timing read hold inside a block 4 to 6 ps worse than the block alone
-export HOLD_SLACK_MARGIN = 8
+# hold margin in ps: routing takes about 5 ps of it, and flat timing reads hold inside the lane 4 to 6 ps
+# worse than the lane alone (runs/24_drop_and_hold.rst)
+export HOLD_SLACK_MARGIN = 15
 
 # routing: signals on M2 to M6, supply pins on M6
 export MIN_ROUTING_LAYER = M2

@@ -22,6 +22,16 @@ foreach blockage [$block getBlockages] {
     set multiplier_x1 [expr {double([[$blockage getBBox] xMax]) / $dbu}]
   }
 }
+
+# the rows between the FIFOs end at the first x buffer's halo, so the dense straps reach it
+set first_buffer_x0 $core_x1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set first_buffer_x0 [expr {min($first_buffer_x0, double([[$inst getBBox] xMin]) / $dbu - $::env(MACRO_ROWS_HALO_X))}]
+  }
+}
+set multiplier_x0 [expr {max($multiplier_x0, $first_buffer_x0)}]
+
 set pitch 5.4
 set sparse_pitch [expr {2 * $pitch}]
 set west_count [expr {int(($multiplier_x0 - $core_x0 - 0.3) / $pitch) + 1}]
