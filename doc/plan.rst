@@ -386,6 +386,12 @@ register block in the north band. The port budgets count from the clock's arriva
 registers, so timing is repaired once more after the tree is built and the constraints are read
 again.
 
+Hold is repaired with a margin, because routing takes about 5 ps of it and flat timing reads hold
+inside a lane 4 to 6 ps worse than the lane alone. The lane's flow repairs to 15 ps. The top's
+flow repairs to 8 ps, since more hold buffers crowd the distributor column beside the lanes, and
+an ECO stage on the routed database then brings every path under 10 ps up to 12 ps on the routed
+parasitics, rerouting only the nets that it changes.
+
 Clock gating and scan
 ---------------------
 
@@ -462,10 +468,12 @@ toward them. The two x buffers stand against the north edge and face each other 
 17.5 um gather column, with x buffer A mirrored so that its pins face east. The partial-sum
 buffer sits in the south-east corner with its pins facing west, toward the accumulator and the
 adder. The multiplier is not held in a region. A first placement without timing finds the box that
-holds its cells between the 10th and 90th percentile of their positions, at present x 12.2 to
-66.8 um and y 9.1 to 44.7 um. Its partial-product tree is the densest logic of the lane, so a
+holds its cells between the 10th and 90th percentile of their positions, at present x 12.0 to
+67.4 um and y 11.1 to 41.8 um. Its partial-product tree is the densest logic of the lane, so a
 partial placement blockage over that box limits the density there to 0.45, against 0.62
-elsewhere, and the M5 straps above it run at 10.8 um pitch instead of 5.4 um. The blockage is
+elsewhere, and the M5 straps above it run at 10.8 um pitch instead of 5.4 um, from the first x
+buffer's halo eastward. The rows between the two FIFOs end at that halo, so the dense straps
+reach it and feed those rows within 4.4 um of their end. The blockage is
 removed after detailed placement, so the final database holds none. A region that kept the
 multiplier under the x buffers pushed the accumulator into the west column and failed global
 routing. The FIFOs face west, toward the input registers, because facing east left routing
