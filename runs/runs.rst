@@ -38,3 +38,4 @@ the first column.
    21_cluster_m7_pitch.rst, cluster, routed and drop only, +39.95, 0, +7.96 ps, n/a, 0, n/a
    22_release.rst, both, clean make signoff and release runs, +41.7 (cluster) / +157.4 (lane), 0, +5.4 / +9.0 ps (FF), n/a, 0, "6,419 um2, 73.2%"
    23_result_bypass.rst, both, "testbench, rebuild, clean make signoff", +53.9 (lane) / +51.3 (cluster), 0, +7.8 / +3.0 ps (FF), n/a, 0, "6,476 um2, 73.2%"
+   24_drop_and_hold.rst, both, "grid and hold changes, sign-off runs, clean make signoff", +107.8 (lane) / +22.7 (cluster), 0, +11.8 / +14.4 ps (FF), "0; GRT-0116 at a cluster hold margin of 15 ps", 0, "6,536 um2, 73.3%"
