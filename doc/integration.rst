@@ -59,37 +59,37 @@ The cluster's Liberty views are what integration times the cluster by. ``make po
 its ports with the slow and the fast view against flat timing of the cluster with its four
 lanes, both on the whole sign-off runs' parasitics, in func mode, with port delays of 0 ps from
 the edge at the clock port, BUFx4 drivers and 10 fF loads (``scripts/port_model_compare.py``,
-on the layouts of ``make signoff`` on commit 717f610). An input's setup slack is the largest
+on the layouts of ``make signoff`` on commit 46383fc). An input's setup slack is the largest
 external delay it allows, and a negative hold slack the least external delay it needs. The
 check fails above 5 ps of difference.
 
 ===========  =====  ========================  =========  ==========  =================
 check        ports  quantity                  flat (ps)  model (ps)  model - flat (ps)
 ===========  =====  ========================  =========  ==========  =================
-setup at SS  nz_*   input to register slack   1111.0     1111.0      0.0
-setup at SS  nz_*   register to output slack  278.3      278.3       0.0
-setup at SS  nz_*   clock to output           931.7      931.7       0.0
-setup at SS  x_*    input to register slack   1176.4     1175.6      -0.8
-setup at SS  x_*    register to output slack  264.2      263.7       -0.5
-setup at SS  x_*    clock to output           945.8      946.3       0.5
-setup at SS  rs_*   input to register slack   1207.6     1206.8      -0.8
-setup at SS  rs_*   register to output slack  231.2      230.5       -0.7
-setup at SS  rs_*   clock to output           978.8      979.5       0.7
-setup at SS  ahb_*  input to register slack   1423.5     1423.5      0.0
-setup at SS  ahb_*  register to output slack  1609.8     1609.6      -0.2
-setup at SS  ahb_*  clock to output           350.2      350.4       0.2
-hold at FF   nz_*   input to register slack   -225.8     -225.8      0.0
-hold at FF   nz_*   register to output slack  363.6      363.6       0.0
-hold at FF   nz_*   clock to output           373.6      373.6       0.0
-hold at FF   x_*    input to register slack   -225.5     -225.1      0.4
-hold at FF   x_*    register to output slack  421.0      420.9       -0.1
-hold at FF   x_*    clock to output           431.0      430.9       -0.1
-hold at FF   rs_*   input to register slack   -208.3     -207.3      1.0
-hold at FF   rs_*   register to output slack  325.6      325.5       -0.1
-hold at FF   rs_*   clock to output           335.6      335.5       -0.1
-hold at FF   ahb_*  input to register slack   -40.8      -40.8       0.0
-hold at FF   ahb_*  register to output slack  115.4      115.4       0.0
-hold at FF   ahb_*  clock to output           125.4      125.4       0.0
+setup at SS  nz_*   input to register slack   1108.1     1108.0      -0.1
+setup at SS  nz_*   register to output slack  319.5      319.4       -0.1
+setup at SS  nz_*   clock to output           890.5      890.6       0.1
+setup at SS  x_*    input to register slack   1138.4     1137.7      -0.7
+setup at SS  x_*    register to output slack  319.0      318.9       -0.1
+setup at SS  x_*    clock to output           891.0      891.1       0.1
+setup at SS  rs_*   input to register slack   1124.7     1124.5      -0.2
+setup at SS  rs_*   register to output slack  277.9      277.8       -0.1
+setup at SS  rs_*   clock to output           932.1      932.2       0.1
+setup at SS  ahb_*  input to register slack   1402.7     1402.7      0.0
+setup at SS  ahb_*  register to output slack  1642.0     1641.8      -0.2
+setup at SS  ahb_*  clock to output           318.0      318.2       0.2
+hold at FF   nz_*   input to register slack   -218.9     -217.8      1.1
+hold at FF   nz_*   register to output slack  394.8      394.7       -0.1
+hold at FF   nz_*   clock to output           404.8      404.7       -0.1
+hold at FF   x_*    input to register slack   -211.8     -211.5      0.3
+hold at FF   x_*    register to output slack  372.2      372.2       0.0
+hold at FF   x_*    clock to output           382.2      382.2       0.0
+hold at FF   rs_*   input to register slack   -206.1     -206.0      0.1
+hold at FF   rs_*   register to output slack  334.7      334.6       -0.1
+hold at FF   rs_*   clock to output           344.7      344.6       -0.1
+hold at FF   ahb_*  input to register slack   -31.6      -31.6       0.0
+hold at FF   ahb_*  register to output slack  98.3       98.2        -0.1
+hold at FF   ahb_*  clock to output           108.3      108.2       -0.1
 ===========  =====  ========================  =========  ==========  =================
 
 Placement
@@ -111,7 +111,7 @@ and a 0.024 by 0.084 um shape on M5 on the north edge. The pins of ``nz_data``, 
 the routed DEF of each level and writes its pins by bus, edge and layer, with the first and last
 offset and the pitch, to ``build/doc/pins_cluster.rst`` and ``build/doc/pins_lane.rst``. An offset is the distance in um
 along the edge from the die's lower left corner to the pin's centre. The cluster's 1,070 signal
-pins in the routed layout of ``make signoff`` on commit 717f610 are grouped
+pins in the routed layout of ``make signoff`` on commit 46383fc are grouped
 below by interface.
 
 ===== ===== ===== ===================== ===============================================================
@@ -119,15 +119,15 @@ Edge  Layer Pins  Offsets, um           Ports
 ===== ===== ===== ===================== ===============================================================
 west  M4    129   355.212 to 367.500    ``nz_data[127:0]``, ``nz_keep[0]``
 west  M4    129   257.964 to 279.948    ``nz_data[255:128]``, ``nz_keep[1]``
-west  M4    262   185.676 to 213.036    ``nz_valid``, ``nz_ready``, ``nz_kind``, ``x_data``, ``x_valid``,
+west  M4    262   185.676 to 210.732    ``nz_valid``, ``nz_ready``, ``nz_kind``, ``x_data``, ``x_valid``,
                                         ``x_ready``
 west  M4    129   170.412 to 182.700    ``nz_data[383:256]``, ``nz_keep[2]``
 west  M4    129   73.260 to 85.548      ``nz_data[511:384]``, ``nz_keep[3]``
-north M5    88    2.028 to 58.380       ``ahb_*`` other than those of the next row, ``fabric_clk``, ``fabric_rst_n``
+north M5    88    2.028 to 48.684       ``ahb_*`` other than those of the next row, ``fabric_clk``, ``fabric_rst_n``
 north M5    27    96.780 to 99.564      ``ahb_hprot``, ``ahb_hburst``, ``ahb_haddr[31:12]``
 north M5    46    100.236 to 197.964    ``core_rst_n``, ``scan_*``, ``mbist_*``
 north M5    1     180.396               ``core_clk``
-east  M4    130   197.580 to 209.964    ``rs_ready``, ``rs_valid``, ``rs_data``
+east  M4    130   195.276 to 209.964    ``rs_ready``, ``rs_valid``, ``rs_data``
 ===== ===== ===== ===================== ===============================================================
 
 The nonzero pins of slot k lie level with the upper part of lane k, lane 0 being the
@@ -177,7 +177,7 @@ Each clock enters at one pin on the north edge and drives a tree of the cluster'
 it, whose insertion delay the lane's Liberty views carry. ``make clock-report`` measures the
 arrival of the rising edge at the clock pins of the registers that capture the inputs or launch
 the outputs of each port group, and at every register of each clock. It reads the routed
-cluster (``6_final.def`` of the layout of ``make signoff`` on commit 717f610) with the parasitics of that layout's whole sign-off run, the lanes by their Liberty views,
+cluster (``6_final.def`` of the layout of ``make signoff`` on commit 46383fc) with the parasitics of that layout's whole sign-off run, the lanes by their Liberty views,
 and the constraints of each mode, at SS and at FF. The figures below are late arrivals in ps,
 from the cluster's clock pin and including the constraints' 5% late derate. Skew is the latest
 arrival less the earliest. Rows are in func unless another mode is named.
@@ -186,18 +186,18 @@ arrival less the earliest. Rows are in func unless another mode is named.
 Registers                                    Clock      Count SS    SS    SS    SS    FF    FF    FF    FF
                                                               min   mean  max   skew  min   mean  max   skew
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
-nonzero stream, ``nz_*``                     core_clk   973   489.9 520.4 535.8 45.9  264.3 298.9 313.8 49.5
-x load, ``x_*``                              core_clk   270   488.7 523.0 540.8 52.2  264.3 290.9 299.0 34.8
-row sums, ``rs_*``                           core_clk   198   487.0 502.0 507.7 20.7  260.9 267.5 271.5 10.5
-all port registers above                     core_clk   1,439 487.0 518.4 540.8 53.8  260.9 293.1 313.8 52.9
-``scan_*``, ``mbist_en``, in shift           core_clk   33    487.0 496.3 518.0 31.0  261.3 269.4 294.5 33.2
-``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     512.6 512.6 512.6 0.0   284.2 284.2 284.2 0.0
-every register                               core_clk   6,023 479.4 511.7 561.4 81.9  256.8 284.7 327.6 70.8
-clock pins of the lanes                      core_clk   4     210.6 219.3 229.0 18.4  120.6 125.5 130.1 9.5
-clock pins of the top's memory macros        core_clk   3     496.3 503.4 509.5 13.2  269.1 275.9 285.1 16.1
-AHB-Lite, ``ahb_*``                          fabric_clk 91    137.1 140.5 143.8 6.7   69.0  71.1  73.7  4.7
-``scan_*[19]``, in shift                     fabric_clk 2     137.2 139.3 141.3 4.1   69.2  69.6  70.0  0.8
-every register                               fabric_clk 103   137.1 140.3 143.8 6.8   69.0  71.0  73.7  4.7
+nonzero stream, ``nz_*``                     core_clk   973   503.3 510.0 544.3 41.0  281.5 286.9 302.7 21.2
+x load, ``x_*``                              core_clk   270   506.2 509.9 519.3 13.1  281.4 284.8 293.5 12.1
+row sums, ``rs_*``                           core_clk   198   497.1 506.3 528.0 30.9  275.8 280.6 293.5 17.7
+all port registers above                     core_clk   1,439 497.1 509.5 544.3 47.2  275.8 285.6 302.7 26.9
+``scan_*``, ``mbist_en``, in shift           core_clk   33    497.1 519.2 544.3 47.2  278.3 292.3 302.7 24.4
+``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     518.2 521.4 524.6 6.3   287.3 290.1 292.8 5.4
+every register                               core_clk   6,023 492.7 515.4 549.3 56.6  272.9 288.7 318.5 45.6
+clock pins of the lanes                      core_clk   4     205.3 214.5 222.9 17.6  113.9 121.6 131.0 17.2
+clock pins of the top's memory macros        core_clk   3     508.0 526.0 540.3 32.3  293.6 297.9 302.7 9.1
+AHB-Lite, ``ahb_*``                          fabric_clk 91    120.6 122.6 124.3 3.7   61.7  62.7  63.9  2.3
+``scan_*[19]``, in shift                     fabric_clk 2     121.4 122.2 123.0 1.6   62.1  62.3  62.5  0.4
+every register                               fabric_clk 103   120.6 122.5 124.3 3.7   61.7  62.7  63.9  2.3
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 The chains of lanes 0 to 3 begin and end at the lanes' pins, so their scan ports count with the
@@ -241,7 +241,7 @@ These lengths clear every pipeline and handshake that each reset must clear, as 
 plan ("Ogaki-SpMV cluster plan", section Minimum reset lengths). The testbench's reset run
 (``+test=reset``) applies each reset alone in mid-traffic and both together at these lengths,
 with an access and a beat in the first cycle after each reset ends, and passes on the current
-RTL in the whole sign-off run of ``make signoff`` on commit 717f610. A core reset follows
+RTL in the whole sign-off run of ``make signoff`` on commit 46383fc. A core reset follows
 every memory BIST run before the next stream.
 
 Power
@@ -286,7 +286,7 @@ at least the specification's power for the drop analysis (2.6 mW per 64x256, 1.8
 Drop at the workload's power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Static drop from the whole sign-off runs of ``make signoff`` on commit 717f610, at the power of
+Static drop from the whole sign-off runs of ``make signoff`` on commit 46383fc, at the power of
 the dense-band run (``+test=workload``), each level fed at the points that
 ``signoff/spmv_cluster.bumps.toml`` or the lane's M6 pins give. The 1.25 times figures are the
 same drop scaled, since static drop is linear in current. The lane's drop adds to the cluster's
@@ -295,10 +295,10 @@ within a lane, so the last column adds the two worst figures of each rail.
 ===== ====== ============== ===================================== ========= =====================
 Rail  Level  Drop           Worst location                        x 1.25    Lane and cluster, x 1.25
 ===== ====== ============== ===================================== ========= =====================
-VDD   lane   0.790%, 5.5 mV buffer at (26, 53)                    0.988%    2.08% of 3%
-VSS   lane   0.697%, 4.9 mV clock buffer at (26, 52)              0.871%    2.09% of 3%
+VDD   lane   0.376%, 2.6 mV x buffer A's pins (44, 65)            0.470%    1.56% of 3%
+VSS   lane   0.373%, 2.6 mV x buffer A's pins (44, 65)            0.466%    1.69% of 3%
 VDD   top    0.875%, 6.1 mV row-pointer buffer (4, 300)           1.094%
-VSS   top    0.975%, 6.8 mV row-pointer buffer (4, 300)           1.219%
+VSS   top    0.978%, 6.8 mV row-pointer buffer (4, 300)           1.222%
 ===== ====== ============== ===================================== ========= =====================
 
 Limits: 0.8% for the lane and 1.6% for the cluster at the workload's power, 3% for both together
@@ -308,12 +308,12 @@ corner, activity of the workload run):
 ========================================== ================== ===================
 Part                                       Lane (mW)          Cluster (mW)
 ========================================== ================== ===================
-standard cells                             6.20               5.87
+standard cells                             6.30               5.84
 ``fakeram7_64x256``, 2 in each lane        2 x (2.28 + 2.6)
 ``fakeregfile_128x64``, 3 in a lane, 1 top 3 x 4.44           4.43
 ``fakeram_256x64``, 2 in the top                              2 x (2.28 + 1.8)
-lanes, each at its own run's figure                           4 x 29.29
-total                                      29.29              135.61
+lanes, each at its own run's figure                           4 x 29.38
+total                                      29.38              135.98
 ========================================== ================== ===================
 
 A macro's figure is what its Liberty view gives at the workload's activity, plus the added
