@@ -104,7 +104,7 @@ Rebuild and sign-off
 Both levels were rebuilt at 4 threads in a working build, and the figures that moved were
 recorded with ``--record`` on runs of the lane's placement and slack checks and of the cluster's
 placement, routing and slack checks (commit bbf3af4). ``make signoff`` on a clean checkout of
-commit 46383fc (build folder empty, 4 threads, from 05:59 UTC) built both levels to the same
+commit 46383fc (build folder empty, 4 threads, 05:59 to 09:41 UTC, exit 0) built both levels to the same
 synthesized netlists, DEF and GDS, byte for byte, as the working build, and its cluster ECO
 inserted the same 1,942 buffers.
 
@@ -138,7 +138,10 @@ What limits each:
 - Lane drop: the first x buffer's supply pins, reached through the M5 straps over the macro.
 - Cluster drop: the row-pointer buffer's own grid, as before.
 
-The clean run's whole runs give SIGNOFF PASS for the lane (29 passed; not applicable: frozen,
+Every project check of the clean run passes: the lane's latency, scan shift through all 20
+chains, four-state at both levels, BIST of all 23 macros on the final netlists with each stuck
+macro found, flat timing in every mode and the SLVT share. Its whole runs give SIGNOFF PASS for
+the lane (29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults) and for the cluster (30 passed; not applicable: frozen, antenna,
 rebuilt, faults). Cluster coverage is 98.86% of lines and 98.81% of branches, 29 of 30 mutants
 are caught and 20 of 20 in control logic, the bench gives 4.0000 nonzeros a cycle and at most 55

@@ -11,31 +11,29 @@ AHB-Lite register block and a memory BIST controller, 23 SRAM macros in all. The
 
 ## Status
 
-**Release 1.1. Both levels are signed off.** One `make signoff` on a clean checkout of commit
-717f610 gives SIGNOFF PASS for the lane `spmv_lane` and for the cluster `spmv_cluster`, and every
+**Release 1.2. Both levels are signed off.** One `make signoff` on a clean checkout of commit
+46383fc gives SIGNOFF PASS for the lane `spmv_lane` and for the cluster `spmv_cluster`, and every
 one of the project's own checks passes. The lane's run with the release bars also gives SIGNOFF
 PASS, and so does the cluster's run with those bars on the same layouts. `signoff/pending` is
 empty.
 
-Release 1.0 left the cluster open on one bench run: the mid-pass token stream of
-`+test=latency_random` reached 57 cycles against the 56-cycle target, because a long row took 43
-cycles against its budget of 41. The lane now sends an adder result that ends a row to its
-output without parking it first, so a long row takes its budget, and the stream reaches 55
-(`runs/23_result_bypass.rst`). This is the third RTL change after the freeze; all three have
-their reasons in `runs/` and are listed in "Ogaki-SpMV cluster plan", section RTL freeze.
+Release 1.2 widens the margins that Release 1.1 left thin (`runs/24_drop_and_hold.rst`). The
+lane's grid now has M5 straps between its two FIFOs, where rows that end at the first x buffer's
+halo were fed from 10 um away, and its drop fell from 0.790% to 0.376% of the 0.8% share. The
+lane's flow repairs hold to 15 ps, and the cluster's ECO stage brings every path under 10 ps of
+hold up to 12 ps on the routed database, so hold at FF rose from +7.8 to +11.8 ps in the lane,
+from +3.0 to +14.4 ps in the cluster and from +3.0 to +9.0 ps in flat timing. The RTL is
+unchanged since Release 1.1.
 
-Margins that are thin, though met:
-
-- The lane's VDD drop is 0.790% against its 0.8% share, at a hot spot of a clock leaf buffer and
-  two buffers at the east end of three rows that stop at an x buffer's halo, at (26.1, 52.6) um,
-  10 to 15 um along the rails from the nearest M5 strap (`runs/23_result_bypass.rst`). The lane's
-  grid was not changed in this release.
-- Hold at FF is +7.8 ps in the lane and +3.0 ps in the cluster, both on scan paths between
-  neighbouring flip-flops.
+The thinnest margin is now the cluster's setup slack, +22.7 ps at SS (+51.3 ps in Release 1.1),
+on a path from the collector in the east column to a lane output register of the distributor in
+the west column that the new placement made long. Release 1.0 and 1.1 are described in
+`runs/22_release.rst` and `runs/23_result_bypass.rst`. All three RTL changes after the freeze
+have their reasons in `runs/` and are listed in "Ogaki-SpMV cluster plan", section RTL freeze.
 
 ## Targets and results
 
-Every figure is from one `make signoff` on a clean checkout of commit 717f610 (build folder
+Every figure is from one `make signoff` on a clean checkout of commit 46383fc (build folder
 empty, 4 threads): the lane's whole run `build/signoff/spmv_lane`, the cluster's
 `build/signoff/spmv_cluster`, and the project's checks after them. The commits after it change
 documents only. The bench figures are from `+test=workload` and the largest over the runs that
@@ -43,33 +41,34 @@ check latency.
 
 | Target | Limit | Lane | Cluster | Source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +53.9 ps | +51.3 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
-| hold at FF | >= 0 | +7.8 ps | +3.0 ps | whole sign-off runs |
-| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +53.4 ps at SS, hold +3.0 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +107.8 ps | +22.7 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
+| hold at FF | >= 0 | +11.8 ps | +14.4 ps | whole sign-off runs |
+| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +21.9 ps at SS, hold +9.0 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
 | uncertainty, port budgets | 40/10 ps; 560, 500, 1,000 ps | in the SDC, `sdc` check passes | same | whole sign-off runs |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met, with no ECO (the ECO stage found nothing to repair) | sign-off `electrical` |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met, with no slew or capacitance repair after routing | sign-off `electrical` |
 | throughput, dense-band workload | 4.0 nonzeros a cycle | | 4.0000 (stream 3.9485) | bench `+test=workload` |
 | row latency without backpressure | 56 cycles | long row 32 of its 32 | 55, in the mid-pass token stream; 45 in the dense band | bench, every latency-checked run; `make lane-latency` |
 | slot compare and select | one cycle | one cycle by design | | `runs/01_first_placement.rst` |
-| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.790% VDD, 0.697% VSS | 0.975% VSS, 0.875% VDD, at the row-pointer buffer | sign-off `ir` |
-| the same at 1.25 times that power | 3% for both levels together | 0.99% VDD | 1.22% VSS, 1.09% VDD; both levels 2.09% VSS, 2.08% VDD | scaled, static drop is linear |
+| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.376% VDD, 0.373% VSS | 0.978% VSS, 0.875% VDD, at the row-pointer buffer | sign-off `ir` |
+| the same at 1.25 times that power | 3% for both levels together | 0.47% VDD | 1.22% VSS, 1.09% VDD; both levels 1.69% VSS, 1.56% VDD | scaled, static drop is linear |
 | bench coverage; mutants caught (control logic) | sign-off limits | 98.2% of lines, 98.6% of branches; 28 of 30 (18 of 20) | 98.9% of lines, 98.8% of branches; 29 of 30 (20 of 20) | sign-off `coverage`, `mutants` |
 | memory BIST on all 23 macros, final netlist | passes | | passes, done after 5,133 cycles, each stuck macro found | `make bist-netlist` |
 | scan shift, 20 chains at 10 ns; four-state | passes | 4 chains; passes | 20 chains, 26,106 flops; passes | `make scan-shift`, `make fourstate` |
-| SLVT share of cells | at most 28% | 0.9% | 18.4% | `make cell-mix-final` |
+| SLVT share of cells | at most 28% | 0.7% | 11.1% | `make cell-mix-final` |
 | DRC and LVS | clean | clean, passes | clean, LVS passes | whole sign-off runs |
 | outline | 12,500 to 12,600 um2; 79,900 to 80,100 um2 | 12,549 um2 | 80,000 um2 | sign-off `goals` |
-| cells | 25,000 and 13,000 estimated | 24,279 synthesized, 29,488 placed | 26,521 synthesized, 51,960 placed; 123,575 with the four lanes | synthesis, sign-off `size` |
+| cells | 25,000 and 13,000 estimated | 24,279 synthesized, 30,708 placed | 26,170 synthesized, 53,104 placed; 123,224 with the four lanes | synthesis, sign-off `size` |
 
 The drop figures rest on the specification's macro power and on typical-only SRAM views, so they
-are estimates. The cluster's figures count the lanes at their own run's 29.3 mW each, 135.6 mW in
+are estimates. The cluster's figures count the lanes at their own run's 29.4 mW each, 136.0 mW in
 all. Drop maps of the cluster (worst drop red at the 1.6% share):
 <img src="doc/images/spmv_cluster_drop_VSS.png" alt="VSS drop map of the cluster" width="100">
 <img src="doc/images/spmv_cluster_drop_VDD.png" alt="VDD drop map of the cluster" width="100">
 
 With the release bars (`signoff run signoff/NAME.toml --release`), both levels give SIGNOFF PASS
-on the same layouts (`runs/23_result_bypass.rst`; Release 1.0's runs are in `runs/22_release.rst`). The hand-off views, the drop results and what integration needs are in
-`doc/integration.rst`.
+on the same layouts (`runs/24_drop_and_hold.rst`, and for the earlier releases
+`runs/22_release.rst` and `runs/23_result_bypass.rst`). The hand-off views, the drop results and
+what integration needs are in `doc/integration.rst`.
 
 ## Building and testing
 
