@@ -147,6 +147,11 @@ rebuilt, faults). Cluster coverage is 98.86% of lines and 98.81% of branches, 29
 are caught and 20 of 20 in control logic, the bench gives 4.0000 nonzeros a cycle and at most 55
 cycles of row latency, and the cluster's power is 135.98 mW with each lane at 29.38 mW.
 
+``make handoff`` on the clean run's build then passed at both levels: 14 files each, of which the
+lane's 14 and the cluster's 10 that the whole runs read equal the hashes those runs recorded, and
+the six timing views were written one corner a session from constraints without
+``set_driving_cell``.
+
 Release bars
 ------------
 
