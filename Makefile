@@ -149,9 +149,9 @@ LANE_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(LANE_PLACED_NETLIST)
 CLUSTER_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(CLUSTER_PLACED_NETLIST),$(CLUSTER_RESULTS)/6_final.v)
 CHECK_NETLISTS = $(if $(filter placed,$(CHECK_STAGE)),placed-netlists)
 
-.PHONY: checks placed-netlists lane-latency scan-shift fourstate bist-netlist flat-timing
+.PHONY: checks placed-netlists lane-latency scan-shift fourstate bist-netlist flat-timing clock-census
 
-checks: lane-latency scan-shift fourstate bist-netlist flat-timing
+checks: lane-latency scan-shift fourstate bist-netlist flat-timing clock-census
 
 # row latency of one lane from its RTL against the plan's budget
 lane-latency:
@@ -338,6 +338,20 @@ clock-report:
 	failed=0; \
 	$(foreach mode,func shift mbist,$(foreach corner,$(FLAT_SPEF_CORNER),$(call clock_session,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))) \
 	[ $$failed -eq 0 ]
+
+# clock trees and hold buffers of both routed levels, each mode at both corners, on the sign-off
+# runs' parasitics and power; CLOCK_CENSUS_SDC may point at another copy of the constraints
+CLOCK_CENSUS_DIR ?= $(CHECKS_DIR)/clock_census
+CLOCK_CENSUS_SDC ?= constraints
+.PHONY: clock-census
+clock-census:
+	python3 scripts/clock_census.py --timing '$(CHECK_TIMING)' --work $(CLOCK_CENSUS_DIR) \
+	  --level spmv_lane=$(LANE_RESULTS) --level spmv_cluster=$(CLUSTER_RESULTS) \
+	  --clocks spmv_lane=core_clk --clocks 'spmv_cluster=core_clk fabric_clk' \
+	  --lefs 'spmv_lane=$(LANE_MACRO_LEFS)' --lefs 'spmv_cluster=$(CLUSTER_MACRO_LEFS)' \
+	  --libs 'spmv_cluster=$(LANE_VIEWS)/spmv_lane_{corner}.lib' \
+	  --sdc '$(CLOCK_CENSUS_SDC)/{level}.{mode}.sdc' --spef '$(SIGNOFF_DIR)/{level}/parasitics/{tag}.spef' \
+	  --power '$(SIGNOFF_DIR)/{level}/power' --paths 200
 
 # the cluster's ports timed by its handed-off Liberty against flat timing of the cluster with its lanes,
 # both on the sign-off runs' parasitics: setup at SS, hold at FF, by port group
