@@ -32,7 +32,26 @@ if {$routed} {
 
 # placed netlists have ideal clocks, routed ones a built tree
 set ::clock_tree_built $routed
+
+# the port budgets count from the mean clock arrival at the top's own registers, as in the
+# cluster's sign-off run, where the lanes are blocks; the lanes' registers stay out of that mean
+rename all_registers all_registers_of_design
+proc all_registers {args} {
+  set found [all_registers_of_design {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $found
+  }
+  set kept {}
+  foreach pin $found {
+    if {![string match u_lane* [get_full_name $pin]]} {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
 read_sdc $::env(SDC)
+rename all_registers {}
+rename all_registers_of_design all_registers
 
 # a lane whose parasitics miss its instance would be timed without wires; unloaded outputs have none
 set unannotated 0
