@@ -149,9 +149,9 @@ LANE_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(LANE_PLACED_NETLIST)
 CLUSTER_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(CLUSTER_PLACED_NETLIST),$(CLUSTER_RESULTS)/6_final.v)
 CHECK_NETLISTS = $(if $(filter placed,$(CHECK_STAGE)),placed-netlists)
 
-.PHONY: checks placed-netlists lane-latency scan-shift fourstate bist-netlist flat-timing clock-census
+.PHONY: checks placed-netlists lane-latency scan-shift fourstate bist-netlist flat-timing clock-slew clock-census
 
-checks: lane-latency scan-shift fourstate bist-netlist flat-timing clock-census
+checks: lane-latency scan-shift fourstate bist-netlist flat-timing clock-slew clock-census
 
 # row latency of one lane from its RTL against the plan's budget
 lane-latency:
@@ -337,6 +337,27 @@ clock-report:
 	mkdir -p $(CLOCK_REPORT_DIR)
 	failed=0; \
 	$(foreach mode,func shift mbist,$(foreach corner,$(FLAT_SPEF_CORNER),$(call clock_session,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))) \
+	[ $$failed -eq 0 ]
+
+# slew at every pin of each level's clock network on its final layout, each mode at every corner,
+# with the sign-off run's parasitics of the corner, against the limit in the mode's constraints
+CLOCK_SLEW_DIR ?= $(CHECKS_DIR)/clock_slew
+CLOCK_SLEW_CORNERS := slow:SS typical:TT fast:FF
+spmv_lane_slew_inputs = DEF=$(LANE_RESULTS)/6_final.def BLOCK_LEFS="$(LANE_MACRO_LEFS)"
+spmv_cluster_slew_inputs = DEF=$(CLUSTER_RESULTS)/6_final.def BLOCK_LEFS="$(CLUSTER_MACRO_LEFS)" \
+  BLOCK_LIBS=$(LANE_VIEWS)/spmv_lane_$(1).lib
+# $(1) level, $(2) mode, $(3) corner, $(4) run's corner
+clock_slew_session = MODE=$(2) CORNER=$(3) SDC=constraints/$(1).$(2).sdc $(call $(1)_slew_inputs,$(3)) \
+  SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(4).spef REPORT=$(CLOCK_SLEW_DIR)/$(1).$(2).$(3).rpt \
+  $(CHECK_TIMING) scripts/clock_slew.tcl > $(CLOCK_SLEW_DIR)/$(1).$(2).$(3).log 2>&1 || failed=1; \
+  grep -h '^CLOCK SLEW ' $(CLOCK_SLEW_DIR)/$(1).$(2).$(3).log || { echo "clock slew $(1) $(2) $(3): no result"; failed=1; };
+
+.PHONY: clock-slew
+clock-slew:
+	mkdir -p $(CLOCK_SLEW_DIR)
+	failed=0; \
+	$(foreach level,spmv_lane spmv_cluster,$(foreach mode,func shift mbist,$(foreach corner,$(CLOCK_SLEW_CORNERS), \
+	  $(call clock_slew_session,$(level),$(mode),$(call corner_name,$(corner)),$(call corner_tag,$(corner)))))) \
 	[ $$failed -eq 0 ]
 
 # clock trees and hold buffers of both routed levels, each mode at both corners, on the sign-off

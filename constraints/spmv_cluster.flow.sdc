@@ -9,6 +9,9 @@ create_clock -name fabric_clk -period 2000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# clock-path slew, 60 ps at typical scaled to the slow corner
+set_max_transition -clock_path 90 [all_clocks]
+
 # the flow sets clock_tree_built once the tree exists, and sign-off reads this file with it set
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -79,11 +82,12 @@ set_output_delay {*}$fabric_arrival -max 600 [get_ports "scan_out\[19\]"]
 set_output_delay {*}$fabric_arrival -min 0 [get_ports "scan_out\[19\]"]
 
 # scan enable
-# sign-off holds scan_en by case analysis in every mode, and the tester changes it only while the
-# clocks run at the shift period of 10 ns, eight core periods, so the layout times it over eight
-set_multicycle_path 8 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
+# the tester changes scan_en only while the clocks run at the 10 ns shift period, where the shift
+# mode's constraints leave it 7 ns after its 30% outside, and the other modes hold it at 0; the
+# layout has only the functional clock, so it times scan_en over five core periods, within those 7 ns
+set_multicycle_path 5 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
 # the hold check stays at the launch edge
-set_multicycle_path 7 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
+set_multicycle_path 4 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
 
 # clock domain crossings
 # every path between the domains ends in a two-flop synchronizer or in data held stable by the

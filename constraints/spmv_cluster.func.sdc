@@ -9,6 +9,9 @@ create_clock -name fabric_clk -period 2000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# clock-path slew, 60 ps at typical scaled to the slow corner
+set_max_transition -clock_path 90 [all_clocks]
+
 # the flow sets clock_tree_built once the tree exists, and sign-off reads this file with it set
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -9,13 +9,14 @@ create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# clock-path slew, 60 ps at typical scaled to the slow corner
+set_max_transition -clock_path 90 [all_clocks]
+
 # the flow sets clock_tree_built once the tree exists, and sign-off reads this file with it set
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# shift mode: scan enable on
-set_case_analysis 1 [get_ports scan_en]
 # shift mode: scan mode on
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -79,6 +80,16 @@ set_input_delay {*}$fabric_arrival -max 3000 [get_ports "scan_in\[19\]"]
 set_input_delay {*}$fabric_arrival -min 0 [get_ports "scan_in\[19\]"]
 set_output_delay {*}$fabric_arrival -max 3000 [get_ports "scan_out\[19\]"]
 set_output_delay {*}$fabric_arrival -min 0 [get_ports "scan_out\[19\]"]
+
+# scan enable
+# scan_en reaches the registers of both domains, so it is timed against each domain's clock
+set_input_delay {*}$fabric_arrival -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_arrival -min 0 -add_delay [get_ports scan_en]
+# each domain's registers take scan_en against their own clock, so its launch on the other clock
+# is no path, and the crossing bound would give it one core period instead of the shift budget
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+# same reason, fabric to core
+set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # clock domain crossings
 # every path between the domains ends in a two-flop synchronizer or in data held stable by the

@@ -6,6 +6,9 @@ create_clock -name core_clk -period 1250 [get_ports core_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# clock-path slew, 60 ps at typical scaled to the slow corner
+set_max_transition -clock_path 90 [all_clocks]
+
 # the flow sets clock_tree_built once the tree exists, and sign-off reads this file with it set
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -79,8 +82,9 @@ set_output_delay {*}$core_arrival -max 375 $test_outputs
 set_output_delay {*}$core_arrival -min 0 $test_outputs
 
 # scan enable
-# sign-off holds scan_en by case analysis in every mode, and the tester changes it only while the
-# clocks run at the shift period of 10 ns, eight core periods, so the layout times it over eight
-set_multicycle_path 8 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
+# the tester changes scan_en only while the clocks run at the 10 ns shift period, where the shift
+# mode's constraints leave it 7 ns after its 30% outside, and the other modes hold it at 0; the
+# layout has only the functional clock, so it times scan_en over five core periods, within those 7 ns
+set_multicycle_path 5 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
 # the hold check stays at the launch edge
-set_multicycle_path 7 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
+set_multicycle_path 4 -hold -from [get_ports scan_en] -to [get_clocks core_clk]

@@ -6,13 +6,14 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# clock-path slew, 60 ps at typical scaled to the slow corner
+set_max_transition -clock_path 90 [all_clocks]
+
 # the flow sets clock_tree_built once the tree exists, and sign-off reads this file with it set
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# shift mode: scan enable on
-set_case_analysis 1 [get_ports scan_en]
 # shift mode: scan mode on
 set_case_analysis 1 [get_ports scan_mode]
 
