@@ -10,8 +10,9 @@ LANE_SDC ?= $(PROJECT_ROOT)/constraints/spmv_lane.flow.sdc
 CLUSTER_NETLIST ?= $(BUILD_ROOT)/synth/spmv_cluster/spmv_cluster.v
 CLUSTER_SDC ?= $(PROJECT_ROOT)/constraints/spmv_cluster.flow.sdc
 
-# DFFHQx4 has no scan twin, and the platform's own list is replaced on the command line
-FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin, and the platform's own list is replaced on the command line. Of the
+# platform's weak xp cells only the delay cells HB1xp67 to HB4xp67 are free, for hold repair
+FLOW_DONT_USE ?= *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 LANE_RESULTS = $(FLOW_BUILD)/lane/results/asap7/spmv_lane/base
 CLUSTER_RESULTS = $(FLOW_BUILD)/cluster/results/asap7/spmv_cluster/base
@@ -41,7 +42,8 @@ lane_stage_inputs = \
 	3_1_place_gp_skip_io:$(FLOW_SCRIPTS)/common/scan.tcl \
 	3_3_place_gp:$(FLOW_SCRIPTS)/common/global_place.tcl \
 	3_5_place_dp:$(FLOW_SCRIPTS)/common/placed.tcl \
-	4_1_cts:$(FLOW_SCRIPTS)/common/cts_setup.tcl,$(FLOW_SCRIPTS)/common/cts.tcl,$(LANE_SDC)
+	4_1_cts:$(FLOW_SCRIPTS)/common/cts_setup.tcl,$(FLOW_SCRIPTS)/common/cts.tcl,$(FLOW_SCRIPTS)/common/scan.tcl,$(LANE_SDC) \
+	6_report:$(FLOW_SCRIPTS)/common/eco.tcl
 cluster_stage_inputs = \
 	2_1_floorplan:$(FLOW_SCRIPTS)/cluster/config.mk,$(FLOW_SCRIPTS)/cluster/floorplan.tcl,$(FLOW_SCRIPTS)/common/scan.tcl,$(LANE_VIEWS)/spmv_lane.lef,$(LANE_VIEWS)/spmv_lane_slow.lib,$(LANE_VIEWS)/spmv_lane_fast.lib \
 	2_3_floorplan_tapcell:$(FLOW_SCRIPTS)/common/tapcell.tcl \
@@ -49,8 +51,8 @@ cluster_stage_inputs = \
 	3_1_place_gp_skip_io:$(FLOW_SCRIPTS)/common/scan.tcl \
 	3_3_place_gp:$(FLOW_SCRIPTS)/common/global_place.tcl \
 	3_5_place_dp:$(FLOW_SCRIPTS)/common/placed.tcl \
-	4_1_cts:$(FLOW_SCRIPTS)/common/cts_setup.tcl,$(FLOW_SCRIPTS)/common/cts.tcl,$(CLUSTER_SDC) \
-	6_report:$(FLOW_SCRIPTS)/common/final_report.tcl,$(FLOW_SCRIPTS)/cluster/eco.tcl
+	4_1_cts:$(FLOW_SCRIPTS)/common/cts_setup.tcl,$(FLOW_SCRIPTS)/common/cts.tcl,$(FLOW_SCRIPTS)/common/scan.tcl,$(CLUSTER_SDC) \
+	6_report:$(FLOW_SCRIPTS)/common/final_report.tcl,$(FLOW_SCRIPTS)/common/eco.tcl
 
 # a level's inputs outside the build, which the stock flow would otherwise run again by their dates: $(1) level
 comma := ,
@@ -176,6 +178,7 @@ check-floorplan-cluster:
 # routed levels to the final DEF and GDS that sign-off reads
 route-lane: place-lane
 	$(call flow_make,lane,$(LANE_RESULTS)) $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.sdc
+	$(call flow_eco,lane,$(LANE_RESULTS),$(FLOW_SCRIPTS)/common/eco.tcl)
 	$(call flow_gds,lane,$(LANE_RESULTS))
 	$(call flow_picture,lane,spmv_lane,$(LANE_RESULTS),$(LANE_MACRO_LEFS),routed)
 
@@ -183,7 +186,7 @@ route-lane: place-lane
 route-cluster: LANE_ABSTRACT_STAGE = 6_final
 route-cluster: place-cluster
 	$(call flow_make,cluster,$(CLUSTER_RESULTS)) $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.sdc
-	$(call flow_eco,cluster,$(CLUSTER_RESULTS),$(FLOW_SCRIPTS)/cluster/eco.tcl)
+	$(call flow_eco,cluster,$(CLUSTER_RESULTS),$(FLOW_SCRIPTS)/common/eco.tcl)
 	$(call flow_gds,cluster,$(CLUSTER_RESULTS),$(LANE_RESULTS)/6_final.gds)
 	$(call flow_picture,cluster,spmv_cluster,$(CLUSTER_RESULTS),$(CLUSTER_MACRO_LEFS),routed)
 

@@ -53,11 +53,24 @@ export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_R
 export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/cts.tcl
-# hold margin in ps: a larger one left global routing congested beside lane 1, so the ECO stage
-# takes hold to its target on the routed database (runs/24_drop_and_hold.rst)
-export HOLD_SLACK_MARGIN = 8
+# clock tree cells
+export CLOCK_BUFFERS = $(foreach size,4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_R)
+export CTS_ARGS = $(CTS_TOOL_ARGS) -buf_list {$(CLOCK_BUFFERS)}
+# a clock gate is copied for each group of at most 48 of its registers within 60 um of half-perimeter;
+# the top's input registers keep the tree's mean, since their leaves also clock the ends of input
+# paths through logic (runs/25_clock_structure.rst)
+export CLOCK_GATE_SINKS = 48
+export CLOCK_GATE_SPAN = 60
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+# hold: each repair brings paths to zero slack and pads none beyond, and the ECO on the routed
+# database brings every path under the target up to it by adding the target to the constraints'
+# hold uncertainty of 10 ps
+export HOLD_SLACK_MARGIN = -0.01
+export HOLD_UNCERTAINTY = 10
+export ECO_HOLD_TARGET = 12
 # setup repair aims 20 ps above zero, and hold repair may not take a path below that: without it hold
-# buffers at shared endpoints left the worst path at -2.3 ps in the flow (runs/20_cluster_setup_margin.rst)
+# buffers at shared endpoints left the worst path at -2.3 ps in the flow (runs/20_cluster_setup_margin.rst);
+# an aim of 50 ps left a chain of slew buffers on a long net at -132 ps (runs/25_clock_structure.rst)
 export SETUP_SLACK_MARGIN = 20
 
 # routing: signals on M2 to M7, M8 and M9 carry only the supply

@@ -13,9 +13,9 @@ write_spef $eco_spef
 read_spef $eco_spef
 
 # targets by query: nets over a slew or capacitance limit, and paths under the hold target at any
-# corner. Routing takes most of the flow's 8 ps of hold margin, so hold is brought back to 10 ps here,
-# on parasitics that read within 0.2 ps of sign-off's (runs/24_drop_and_hold.rst)
-set hold_target 10.0
+# corner. The flow repairs hold to zero slack alone, so hold is brought to the target here, on
+# parasitics that read within 0.2 ps of sign-off's (runs/24_drop_and_hold.rst)
+set hold_target $::env(ECO_HOLD_TARGET)
 report_check_types -max_slew -max_cap -violators
 set slew_count [sta::max_slew_violation_count]
 set cap_count [sta::max_capacitance_violation_count]
@@ -51,8 +51,14 @@ global_route -start_incremental
 if {$slew_count > 0 || $cap_count > 0} {
   repair_design
 }
+# the target goes into the hold uncertainty, and repair pads only the paths under it
 if {$hold_slack < $hold_target} {
-  repair_timing -hold -hold_margin [expr {$hold_target + 2.0}]
+  foreach clock [all_clocks] {
+    set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $hold_target}] $clock
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC_FILE)
 }
 foreach inst $held {
   if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
