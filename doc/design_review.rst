@@ -279,3 +279,86 @@ uncertainty). The drops of the cluster's whole run are in its run record.
      - minor
      - The cluster ends at M9; the pads and V9 are chip integration's.
      - ``drc`` item of the whole run (no pad or V9 shape in the GDS)
+
+Review of the clock structure
+-----------------------------
+
+The clock tree, the clock gates, the early input registers, the clock transition limit, the hold
+repair and the scan order were redesigned after Release 1.2, whose layouts carried about 23,800
+hold buffers with the four lanes. One reviewer, who worked from the requirements and the plan
+alone, checked the revised sections against the floorplan, the port budgets and the modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The hold repair named no mode or corner. Scan hops from Q to SI and the BIST paths into
+       the macros exist only in shift and mbist, and a hop between first-level branches of the
+       tree can need about 75 ps of hold at FF, so a repair on the functional constraints alone
+       would leave them to fail at sign-off.
+     - serious
+     - The layout's constraints hold no port by case analysis, so every repair and the ECO time
+       the shift and BIST paths together with the functional ones, at SS and FF. The plan says
+       so. The library's SI hold check has no condition on SE, so it is timed in every mode.
+     - ``slack`` items of both whole runs in all three modes at SS, TT and FF
+   * - 22
+     - The ECO's hold targets had no stated reference. Read as slack with the uncertainty in,
+       the lane's 11 ps leaves 0.8 ps for the rerouting of the ECO's own nets, which moved the
+       top's worst path by 1.3 ps.
+     - moderate
+     - Both targets are hold slack with the 10 ps uncertainty included, 12 ps at both levels.
+     - ECO logs (worst hold before and after); ``slack`` items of both whole runs
+   * - 23
+     - Clocking the input registers early takes 12 to 13 ps of hold at FF from the paths out of
+       them, such as the write pins of the value FIFO and the x buffers, which the plan did not
+       count.
+     - moderate
+     - The offset is kept because both sides together need fewer buffers: in the lane's
+       clock-tree stage, 1,427 hold buffers with the offset against 1,746 without, the buffers
+       at the inputs falling from 472 to 287. Paths out of the registers are repaired like any
+       other.
+     - run record 25; ``slack`` items at the macros' pins
+   * - 24
+     - ``scan_en`` was held by case analysis in every mode, so its 30% budget and its network of
+       about 26,000 SE pins and the clock gates' test enables were never timed.
+     - moderate
+     - The shift mode times ``scan_en`` as a port with the mode's budget, and holds only
+       ``scan_mode``. Capture is the functional mode with ``scan_en`` at 0.
+     - ``slack`` items of the shift mode at both levels
+   * - 25
+     - An ``ICGx4`` copy driving up to 48 registers directly cannot meet the 37.5 ps slew aim.
+     - moderate
+     - The copies are the sinks of the tree above and the roots of their groups below, and the
+       tree builder buffers below a copy where its group needs it. The plan no longer says that
+       a copy drives its group directly.
+     - ``make clock-slew``; the tree builder's slew at the registers
+   * - 26
+     - The 90 ps limit was scaled from a buffer's output slew, while pin slew includes wire,
+       whose share does not scale with the corner, so 90 ps at SS may be about 70 ps at TT.
+     - minor
+     - The limit is read at every corner by ``make clock-slew``, and sign-off's own clock check
+       holds register clock pins to 60 ps at TT. The tree aims at 37.5 ps at the registers.
+     - ``make clock-slew``; ``clocks`` items of both whole runs
+   * - 27
+     - ``make signoff`` was not said to fail on a clock slew over the limit.
+     - minor
+     - ``make clock-slew`` is part of ``make checks``, which ``make signoff`` runs.
+     - ``make signoff`` log
+   * - 28
+     - The top's three core chains hold about 2,000 flip-flops each against 1,250 in a lane's,
+       so a pattern shifts about 60% longer than 20 even chains would need.
+     - minor
+     - None. The 20 chains and their ports are fixed by the architecture, four a lane and four
+       at the top, and the longest chain takes 20 us a pattern at 100 MHz.
+     - ``make scan-shift`` (chain lengths)
+   * - 29
+     - Lane 0's clock pin lies under the north band, not in a channel.
+     - minor
+     - Text corrected.
+     - plan

@@ -159,9 +159,10 @@ fabric_clk 600 ps   600 ps   3,000 ps ``scan_in[19]``, ``scan_out[19]``
 In func and mbist ``core_clk`` has a period of 1,250 ps and ``fabric_clk`` of 2,000 ps. In shift
 both have 10,000 ps, and every port takes 30% of it. The test ports take 30% of their clock's
 period in every mode. Case analysis holds ``scan_en``, ``scan_mode`` and ``mbist_en`` at 0 in
-func, ``scan_en`` and ``scan_mode`` at 0 and ``mbist_en`` at 1 in mbist, and ``scan_en`` and
-``scan_mode`` at 1 in shift. A port held by case analysis has no timed path in that mode, so
-``mbist_en`` is timed in shift alone. ``core_rst_n`` and ``fabric_rst_n`` have no external
+func, ``scan_en`` and ``scan_mode`` at 0 and ``mbist_en`` at 1 in mbist, and ``scan_mode`` at 1
+in shift. A port held by case analysis has no timed path in that mode, so ``mbist_en`` and
+``scan_en`` are timed in shift alone, ``scan_en`` against both clocks, since it reaches the
+registers of both domains. Every mode limits the transition on clock paths to 90 ps. ``core_rst_n`` and ``fabric_rst_n`` have no external
 delay, and their paths into the reset synchronizers are bounded to 1,250 ps with no hold check.
 
 Clocks

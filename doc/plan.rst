@@ -97,9 +97,13 @@ fabric_clk 2.0 ns   AHB-Lite register block                      asynchronous to
 Mode  Clocks                                Held by case analysis
 ===== ===================================== ======================================
 func  core_clk 1.25 ns, fabric_clk 2.0 ns   scan_en 0, scan_mode 0, mbist_en 0
-shift both clock ports at 10 ns (100 MHz)   scan_en 1, scan_mode 1
+shift both clock ports at 10 ns (100 MHz)   scan_mode 1
 mbist core_clk 1.25 ns, fabric_clk 2.0 ns   scan_en 0, scan_mode 0, mbist_en 1
 ===== ===================================== ======================================
+
+In shift ``scan_en`` is timed as a port with the mode's budget, so its network to every SE pin and
+clock gate is timed there, against the clock of each domain that it reaches. Capture is the
+functional mode.
 
 Each domain has its own reset, ``core_rst_n`` and ``fabric_rst_n``. It is asserted
 asynchronously and released through a two-stage synchronizer in its domain. These
@@ -377,20 +381,111 @@ as the top's test ports do.
 Clock tree
 ----------
 
-``core_clk`` enters in the east half of the north edge, and ``fabric_clk`` in its west half
-beside the AHB-Lite pins. Each level builds
-its own ``core_clk`` tree. The lane's tree starts at its clock pin on the north edge, and its
-insertion delay is carried in the lane's timing views, so the top's tree balances each lane's
-clock pin against the top's own registers with that delay. ``fabric_clk`` serves only the
-register block in the north band. The port budgets count from the clock's arrival at the
-registers, so timing is repaired once more after the tree is built and the constraints are read
-again.
+``core_clk`` enters the top in the east half of the north edge at (180.4, 400) um, and
+``fabric_clk`` in its west half beside the AHB-Lite pins. Each level builds its own ``core_clk``
+tree. The lane's tree starts at its clock pin on the north edge, 118.8 um from its west edge, and
+its insertion delay is carried in the lane's timing views. The four lane clock pins therefore lie
+on one vertical line at x = 149.9 um, lane 0's under the north band and the others in the channels
+above their lanes, and the top's tree reaches them early enough that the lanes' registers, behind
+their own trees, line up with the top's.
+``fabric_clk`` serves only the register block in the north band. The port budgets count from
+the clock's arrival at the registers, so timing is repaired once more after the tree is built and
+the constraints are read again.
 
-Hold is repaired with a margin, because routing takes about 5 ps of it and flat timing reads hold
-inside a lane 4 to 6 ps worse than the lane alone. The lane's flow repairs to 15 ps. The top's
-flow repairs to 8 ps, since more hold buffers crowd the distributor column beside the lanes, and
-an ECO stage on the routed database then brings every path under 10 ps up to 12 ps on the routed
-parasitics, rerouting only the nets that it changes.
+The tree is built from buffers alone, ``BUFx4f`` to ``BUFx24`` in RVT, with the clock gates of
+the RTL as the only other cells. Delay cells and inverters are kept out of it, so that every
+level has the same kind of edge and the tree's delay scales alike at each corner. The builder
+groups the registers into leaf clusters under their drivers and aims at a slew of 37.5 ps at the
+registers. Clock wires are estimated on M5, whose 19 ohm/um the routed clock nets come close to,
+instead of the platform's average of 51 ohm/um, and the upper half of the tree's levels gets
+the builder's non-default rule of double spacing.
+
+Clock gates
+~~~~~~~~~~~
+
+A clock gate of the RTL serves one datapath word, and the bits of a word are spread across the
+block. In the first layouts each gate stood 35 to 67 um from the centre of its registers, which
+spanned 80 to 128 um (half the perimeter of their bounding box), so neighbouring registers of
+different words hung on gates whose paths parted at the root. Before the tree is built, each gate
+is therefore copied once for every group of its registers that lie together, and each copy is
+placed at the centre of its group. A group is found by halving the register set across its
+longer side until it holds at most 48 registers in a box of at most 60 um half-perimeter, which
+is the reach of one branch below the tree's second level. The copies are ``ICGx4``. Each copy is
+a sink of the tree above it and the root of its group below, and the tree builder buffers below a
+copy where its group needs it. The lane's 40 gates become 163 and the top's 74 become 178.
+
+Registers at the data inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A data input may arrive with no delay after the mean clock arrival at the registers, since the
+budgets give it a minimum delay of zero. A register that takes such an input through no more
+than two buffers then needs, at the fast corner, the hold time (6 to 8 ps), the 10 ps
+uncertainty and the 5% OCV spread of its own clock path against the reference register's
+(about 15 ps at 150 ps of insertion), before the margin that routing takes. In the first
+layouts each such input got three or four hold buffers. These registers are clocked 25 ps ahead
+of the tree's mean at the slow corner, which is 12 to 13 ps at the fast one. The offset is kept
+well within the rule that registers on port paths stand within 5% of the period (62.5 ps) of the
+mean, and the paths into these registers, at most two buffers long, lose 25 ps of 710 ps. The
+lane's 353 such registers behind ``nz_*``, ``x_*`` and ``bist_*`` are built so. The top's input
+registers keep the tree's mean: registers that share their leaves come early with them, and at
+the top these include the ends of input paths through logic, such as ``x_valid`` to ``x_ready``
+(613 ps after a 560 ps budget), which missed setup by 17.6 ps in a layout built with the offset.
+
+Transition limit
+~~~~~~~~~~~~~~~~
+
+Every mode's constraints limit the transition on every pin of the clock network to 90 ps.
+Sign-off holds register clock pins to 60 ps at the typical corner, and the tree's buffers
+(``BUFx4`` to ``BUFx16f``) switch 1.47 to 1.60 times slower at the slow corner than at typical
+into the same load, so 60 ps at typical corresponds to about 90 ps at the slow corner, where the
+tree is built. The limit is 7% of the period, inside the 320 ps range of the cells' tables, and
+more than twice the tree's aim at the registers, so it binds on the nets into the tree's own
+buffers, where long leaf-level wires set the slew. ``make
+clock-slew``, part of ``make checks`` and so of ``make signoff``, reads the slew at every pin of
+the tree (buffers, clock gates and clock pins, with the lanes' and the macros' clock pins at the
+top) on the final layout at each corner and mode, and fails where one is over.
+
+Hold repair
+~~~~~~~~~~~
+
+The layout's constraints hold no port by case analysis, so each repair times the shift and BIST
+paths together with the functional ones, at SS and FF. The library's SI hold check has no
+condition on SE, so scan hops are timed in every mode. Each repair in the flow brings hold to
+zero slack and pads no path beyond it, and an ECO on the routed database then brings every path
+under the target up to it on the routed parasitics, which read within 0.2 ps of sign-off's. A padding margin in the flow buffered every path that met
+hold narrowly, at each of its three repairs, and more than half of the hold buffers of the first
+layouts stood on paths that met hold at sign-off without them. Flat timing reads the lane's own
+paths within 0.01 ps of the lane alone, since the lane's clock pin delays launch and capture
+alike, so the lane needs no margin for its place in the cluster. The target is a hold slack of
+12 ps at both levels, the 10 ps uncertainty included, which leaves 2 ps for the rerouting of the
+ECO's own nets (it moved the top's worst path by 1.3 ps) and the difference to sign-off's
+extraction.
+
+Scan order
+~~~~~~~~~~
+
+Chains are stitched by location after the first global placement, and stitched again along the
+built tree before timing is repaired. The flip-flops of each clock are taken in a depth-first
+walk of the tree from the clock pin, through buffers and clock gates, each net's branches and
+registers nearest first, and the sequence is cut into the domain's chains of equal length within
+one flip-flop. Neighbours on a chain then share the tree down to their leaf net, and a hop
+between leaf nets joins sibling branches. The scan_in and scan_out pins of each chain keep their
+places, and no chain ends on the first stage of a synchronizer. The top's three ``core_clk``
+chains hold about 2,000 flip-flops each against 1,250 in a lane's, since the 20 chains are fixed
+by the ports, so a pattern shifts for about 2,000 cycles, 20 us at 100 MHz.
+
+Targets
+~~~~~~~
+
+=========================================== ============= =============
+Figure at SS                                Lane          Top
+=========================================== ============= =============
+insertion delay at the registers            at most 330   at most 600
+skew of the tree at the registers           at most 80    at most 80
+clock transition anywhere on the tree       at most 90    at most 90
+=========================================== ============= =============
+
+The skew includes the 25 ps of the input registers.
 
 Clock gating and scan
 ---------------------
@@ -404,9 +499,8 @@ lane has 40 clock gates and the top 74 of its own (``make synth-report``).
 The design is full scan. Each lane has four chains and the top four more, which makes the 20
 chains of the top's scan ports. A chain never crosses a clock domain, so the top's chains
 16 to 18 hold its ``core_clk`` flip-flops and chain 19 its ``fabric_clk`` flip-flops, and no
-lockup latch is needed. The lane's four chains are balanced by flip-flop count. Chains
-are stitched by location after the first global placement. The reset synchronizers stay out of
-the chains.
+lockup latch is needed. The lane's four chains are balanced by flip-flop count. The reset
+synchronizers stay out of the chains.
 
 Floorplan
 ---------
