@@ -328,11 +328,14 @@ alone, checked the revised sections against the floorplan, the port budgets and 
      - ``scan_en`` was held by case analysis in every mode, so its 30% budget and its network of
        about 26,000 SE pins and the clock gates' test enables were never timed.
      - moderate
-     - The shift mode times ``scan_en`` as a port with the mode's budget, and holds only
-       ``scan_mode``. Capture is the functional mode with ``scan_en`` at 0.
-     - ``slack`` items of the shift mode at both levels
+     - The lane's shift mode times ``scan_en`` as a port with the mode's budget. At the top,
+       ``scan_en`` also reaches the fabric domain, where the 3 ns budget cannot meet the
+       one-period bound of every crossing, so the top's shift mode holds it and the layout's
+       constraints time its network over five core periods. Capture is the functional mode.
+     - ``slack`` items of the lane's shift mode; the top's layout (hold repair and final report)
    * - 25
-     - An ``ICGx4`` copy driving up to 48 registers directly cannot meet the 37.5 ps slew aim.
+     - An ``ICGx4`` copy driving up to 48 registers directly cannot meet the tree's slew aim at
+       the registers.
      - moderate
      - The copies are the sinks of the tree above and the roots of their groups below, and the
        tree builder buffers below a copy where its group needs it. The plan no longer says that
@@ -343,7 +346,8 @@ alone, checked the revised sections against the floorplan, the port budgets and 
        whose share does not scale with the corner, so 90 ps at SS may be about 70 ps at TT.
      - minor
      - The limit is read at every corner by ``make clock-slew``, and sign-off's own clock check
-       holds register clock pins to 60 ps at TT. The tree aims at 37.5 ps at the registers.
+       holds register clock pins to 60 ps at TT. The tree's leaves aim at 69 ps at SS, about 46 ps
+       at TT.
      - ``make clock-slew``; ``clocks`` items of both whole runs
    * - 27
      - ``make signoff`` was not said to fail on a clock slew over the limit.

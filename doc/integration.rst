@@ -159,11 +159,13 @@ fabric_clk 600 ps   600 ps   3,000 ps ``scan_in[19]``, ``scan_out[19]``
 In func and mbist ``core_clk`` has a period of 1,250 ps and ``fabric_clk`` of 2,000 ps. In shift
 both have 10,000 ps, and every port takes 30% of it. The test ports take 30% of their clock's
 period in every mode. Case analysis holds ``scan_en``, ``scan_mode`` and ``mbist_en`` at 0 in
-func, ``scan_en`` and ``scan_mode`` at 0 and ``mbist_en`` at 1 in mbist, and ``scan_mode`` at 1
-in shift. A port held by case analysis has no timed path in that mode, so ``mbist_en`` and
-``scan_en`` are timed in shift alone, ``scan_en`` against both clocks, since it reaches the
-registers of both domains. Every mode limits the transition on clock paths to 90 ps. ``core_rst_n`` and ``fabric_rst_n`` have no external
-delay, and their paths into the reset synchronizers are bounded to 1,250 ps with no hold check.
+func, ``scan_en`` and ``scan_mode`` at 0 and ``mbist_en`` at 1 in mbist, and ``scan_en`` and
+``scan_mode`` at 1 in shift. A port held by case analysis has no timed path in that mode, so
+``mbist_en`` is timed in shift alone, and the cluster's ``scan_en`` only by the layout's
+constraints, over five core periods. Inside each lane the lane's own shift mode times
+``scan_en`` as a port. Every mode limits the transition on clock paths to 90 ps.
+``core_rst_n`` and ``fabric_rst_n`` have no external delay, and their paths into the reset
+synchronizers are bounded to 1,250 ps with no hold check.
 
 Clocks
 ------
@@ -333,11 +335,11 @@ The design is full scan with 20 chains, which shift at 100 MHz with ``scan_en`` 
 lanes' own, ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` being the four chains of lane k, and
 chains 16 to 19 are the cluster's own. No chain crosses a clock domain, so 19 chains shift on
 ``core_clk`` and chain 19 alone, which holds the fabric-domain flip-flops, on ``fabric_clk``.
-The chains are stitched by placement, and their order is given by the routed netlist. The 12
-flip-flops of the reset synchronizers are in no chain. Every clock gate is opened by ``scan_en``
-during shift. ``scan_mode`` is held high in shift as the constraints assume, but it drives no
-logic in the routed netlists. Capture is not a mode of the constraints, so it is timed only as
-far as the functional mode covers it.
+The chains are stitched along the built clock tree, so that neighbours share their leaf net, and
+their order is given by the routed netlist. The 12 flip-flops of the reset synchronizers are in
+no chain. Every clock gate is opened by ``scan_en`` during shift. ``scan_mode`` is held high in
+shift as the constraints assume, but it drives no logic in the routed netlists. Capture is the
+functional mode with ``scan_en`` low, and the shift mode times ``scan_en`` itself.
 
 The lengths below are traced through the routed netlists of both levels of the layout named
 under Clocks, and the shift simulation of ``make scan-shift`` on the same netlists shifted 4,074

@@ -97,13 +97,18 @@ fabric_clk 2.0 ns   AHB-Lite register block                      asynchronous to
 Mode  Clocks                                Held by case analysis
 ===== ===================================== ======================================
 func  core_clk 1.25 ns, fabric_clk 2.0 ns   scan_en 0, scan_mode 0, mbist_en 0
-shift both clock ports at 10 ns (100 MHz)   scan_mode 1
+shift both clock ports at 10 ns (100 MHz)   scan_mode 1; at the top also scan_en 1
 mbist core_clk 1.25 ns, fabric_clk 2.0 ns   scan_en 0, scan_mode 0, mbist_en 1
 ===== ===================================== ======================================
 
-In shift ``scan_en`` is timed as a port with the mode's budget, so its network to every SE pin and
-clock gate is timed there, against the clock of each domain that it reaches. Capture is the
-functional mode.
+The lane's shift mode times ``scan_en`` as a port with the mode's budget, so its network to every
+SE pin and clock gate of the lane is timed there. At the top ``scan_en`` also reaches the
+register block in the fabric domain, and every path between the domains is bounded to one core
+period, which a path that starts 3 ns into the shift period after the input budget cannot meet,
+so the top's shift mode holds it by case analysis. The top's own ``scan_en`` network, about
+6,100 SE pins and the clock gates' test enables, is timed by the layout's constraints over five
+core periods (6.25 ns, inside the shift mode's 7 ns), at SS and FF. Capture is the functional
+mode.
 
 Each domain has its own reset, ``core_rst_n`` and ``fabric_rst_n``. It is asserted
 asynchronously and released through a two-stage synchronizer in its domain. These
@@ -395,10 +400,11 @@ the constraints are read again.
 The tree is built from buffers alone, ``BUFx4f`` to ``BUFx24`` in RVT, with the clock gates of
 the RTL as the only other cells. Delay cells and inverters are kept out of it, so that every
 level has the same kind of edge and the tree's delay scales alike at each corner. The builder
-groups the registers into leaf clusters under their drivers and aims at a slew of 37.5 ps at the
-registers. Clock wires are estimated on M5, whose 19 ohm/um the routed clock nets come close to,
-instead of the platform's average of 51 ohm/um, and the upper half of the tree's levels gets
-the builder's non-default rule of double spacing.
+groups the registers into leaf clusters under their drivers and sizes the leaves for a slew of
+69 ps at the registers at SS, under four fifths of the transition limit below, which is about
+46 ps at TT against sign-off's 60 ps. Clock wires are estimated on M5, whose 19 ohm/um the
+routed clock nets come close to, instead of the platform's average of 51 ohm/um, and the upper
+half of the tree's levels gets the builder's non-default rule of double spacing.
 
 Clock gates
 ~~~~~~~~~~~
@@ -438,9 +444,9 @@ Every mode's constraints limit the transition on every pin of the clock network 
 Sign-off holds register clock pins to 60 ps at the typical corner, and the tree's buffers
 (``BUFx4`` to ``BUFx16f``) switch 1.47 to 1.60 times slower at the slow corner than at typical
 into the same load, so 60 ps at typical corresponds to about 90 ps at the slow corner, where the
-tree is built. The limit is 7% of the period, inside the 320 ps range of the cells' tables, and
-more than twice the tree's aim at the registers, so it binds on the nets into the tree's own
-buffers, where long leaf-level wires set the slew. ``make
+tree is built. The limit is 7% of the period and inside the 320 ps range of the cells' tables.
+Besides the leaves, it binds on the nets into the tree's own buffers, where long leaf-level wires
+set the slew. ``make
 clock-slew``, part of ``make checks`` and so of ``make signoff``, reads the slew at every pin of
 the tree (buffers, clock gates and clock pins, with the lanes' and the macros' clock pins at the
 top) on the final layout at each corner and mode, and fails where one is over.
@@ -480,12 +486,16 @@ Targets
 =========================================== ============= =============
 Figure at SS                                Lane          Top
 =========================================== ============= =============
-insertion delay at the registers            at most 330   at most 600
-skew of the tree at the registers           at most 80    at most 80
+insertion delay at the registers            at most 350   at most 600
+spread of the registers' arrivals           at most 100   at most 100
 clock transition anywhere on the tree       at most 90    at most 90
 =========================================== ============= =============
 
-The skew includes the 25 ps of the input registers.
+The lane's tree has five to seven levels of buffers and gates at 40 to 50 ps each. The top's
+registers stand behind the lanes' pins by the lanes' own insertion, about 230 plus 340 ps. The
+spread includes the lane's 25 ps offset of the input registers, and 100 ps keeps the registers on
+port paths, which lie between the earliest and the latest, within about 50 ps of the mean, inside
+the rule of 62.5 ps.
 
 Clock gating and scan
 ---------------------
