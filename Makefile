@@ -219,7 +219,7 @@ signoff:
 	cat $(SIGNOFF_DIR)/spmv_lane.out; \
 	$(MAKE) signoff-cluster-run || status=1; \
 	$(MAKE) cell-mix-final || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 signoff-lane: $(LANE_NETLIST)
