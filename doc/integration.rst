@@ -111,7 +111,7 @@ and a 0.024 by 0.084 um shape on M5 on the north edge. The pins of ``nz_data``, 
 the routed DEF of each level and writes its pins by bus, edge and layer, with the first and last
 offset and the pitch, to ``build/doc/pins_cluster.rst`` and ``build/doc/pins_lane.rst``. An offset is the distance in um
 along the edge from the die's lower left corner to the pin's centre. The cluster's 1,070 signal
-pins in the routed layout of ``make signoff`` on commit 46383fc are grouped
+pins in the routed layout of ``make signoff`` on commit 31b787c are grouped
 below by interface.
 
 ===== ===== ===== ===================== ===============================================================
@@ -119,15 +119,15 @@ Edge  Layer Pins  Offsets, um           Ports
 ===== ===== ===== ===================== ===============================================================
 west  M4    129   355.212 to 367.500    ``nz_data[127:0]``, ``nz_keep[0]``
 west  M4    129   257.964 to 279.948    ``nz_data[255:128]``, ``nz_keep[1]``
-west  M4    262   185.676 to 210.732    ``nz_valid``, ``nz_ready``, ``nz_kind``, ``x_data``, ``x_valid``,
+west  M4    262   185.676 to 213.996    ``nz_valid``, ``nz_ready``, ``nz_kind``, ``x_data``, ``x_valid``,
                                         ``x_ready``
 west  M4    129   170.412 to 182.700    ``nz_data[383:256]``, ``nz_keep[2]``
 west  M4    129   73.260 to 85.548      ``nz_data[511:384]``, ``nz_keep[3]``
-north M5    88    2.028 to 48.684       ``ahb_*`` other than those of the next row, ``fabric_clk``, ``fabric_rst_n``
+north M5    88    2.028 to 65.484       ``ahb_*`` other than those of the next row, ``fabric_clk``, ``fabric_rst_n``
 north M5    27    96.780 to 99.564      ``ahb_hprot``, ``ahb_hburst``, ``ahb_haddr[31:12]``
 north M5    46    100.236 to 197.964    ``core_rst_n``, ``scan_*``, ``mbist_*``
-north M5    1     180.396               ``core_clk``
-east  M4    130   195.276 to 209.964    ``rs_ready``, ``rs_valid``, ``rs_data``
+north M5    1     187.788               ``core_clk``
+east  M4    130   197.580 to 209.964    ``rs_ready``, ``rs_valid``, ``rs_data``
 ===== ===== ===== ===================== ===============================================================
 
 The nonzero pins of slot k lie level with the upper part of lane k, lane 0 being the
@@ -177,30 +177,33 @@ chip-level relation between the clocks is needed.
 
 Each clock enters at one pin on the north edge and drives a tree of the cluster's own. The
 ``core_clk`` tree also drives the clock pins of the four lanes, each with its own tree behind
-it, whose insertion delay the lane's Liberty views carry. ``make clock-report`` measures the
+it, whose insertion delay the lane's Liberty views carry. The trees are built of ``BUFx4f`` to
+``BUFx24`` buffers and the clock gates, each gate copied among its registers, and every mode
+limits the transition anywhere on a clock path to 90 ps. ``make clock-report`` measures the
 arrival of the rising edge at the clock pins of the registers that capture the inputs or launch
 the outputs of each port group, and at every register of each clock. It reads the routed
-cluster (``6_final.def`` of the layout of ``make signoff`` on commit 46383fc) with the parasitics of that layout's whole sign-off run, the lanes by their Liberty views,
-and the constraints of each mode, at SS and at FF. The figures below are late arrivals in ps,
-from the cluster's clock pin and including the constraints' 5% late derate. Skew is the latest
-arrival less the earliest. Rows are in func unless another mode is named.
+cluster (``6_final.def`` of the layout of ``make signoff`` on commit 31b787c) with the
+parasitics of that layout's whole sign-off run, the lanes by their Liberty views, and the
+constraints of each mode, at SS and at FF. The figures below are late arrivals in ps, from the
+cluster's clock pin and including the constraints' 5% late derate. Skew is the latest arrival
+less the earliest. Rows are in func unless another mode is named.
 
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
 Registers                                    Clock      Count SS    SS    SS    SS    FF    FF    FF    FF
                                                               min   mean  max   skew  min   mean  max   skew
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
-nonzero stream, ``nz_*``                     core_clk   973   503.3 510.0 544.3 41.0  281.5 286.9 302.7 21.2
-x load, ``x_*``                              core_clk   270   506.2 509.9 519.3 13.1  281.4 284.8 293.5 12.1
-row sums, ``rs_*``                           core_clk   198   497.1 506.3 528.0 30.9  275.8 280.6 293.5 17.7
-all port registers above                     core_clk   1,439 497.1 509.5 544.3 47.2  275.8 285.6 302.7 26.9
-``scan_*``, ``mbist_en``, in shift           core_clk   33    497.1 519.2 544.3 47.2  278.3 292.3 302.7 24.4
-``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     518.2 521.4 524.6 6.3   287.3 290.1 292.8 5.4
-every register                               core_clk   6,023 492.7 515.4 549.3 56.6  272.9 288.7 318.5 45.6
-clock pins of the lanes                      core_clk   4     205.3 214.5 222.9 17.6  113.9 121.6 131.0 17.2
-clock pins of the top's memory macros        core_clk   3     508.0 526.0 540.3 32.3  293.6 297.9 302.7 9.1
-AHB-Lite, ``ahb_*``                          fabric_clk 91    120.6 122.6 124.3 3.7   61.7  62.7  63.9  2.3
-``scan_*[19]``, in shift                     fabric_clk 2     121.4 122.2 123.0 1.6   62.1  62.3  62.5  0.4
-every register                               fabric_clk 103   120.6 122.5 124.3 3.7   61.7  62.7  63.9  2.3
+nonzero stream, ``nz_*``                     core_clk   973   543.2 564.2 583.0 39.7  301.7 318.2 339.8 38.1
+x load, ``x_*``                              core_clk   270   553.7 575.0 584.9 31.2  309.3 331.2 339.0 29.7
+row sums, ``rs_*``                           core_clk   198   553.9 587.1 603.1 49.2  311.2 333.5 344.3 33.1
+all port registers above                     core_clk   1,439 543.2 569.4 603.1 59.8  301.7 322.8 344.3 42.6
+``scan_*``, ``mbist_en``, in shift           core_clk   33    539.6 564.5 574.0 34.3  309.2 317.8 324.9 15.7
+``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     559.9 563.7 567.5 7.6   309.9 313.7 317.5 7.6
+every register                               core_clk   6,023 532.7 570.3 605.8 73.2  299.4 323.8 349.0 49.6
+clock pins of the lanes                      core_clk   4     234.5 247.3 255.4 20.9  135.7 145.2 152.5 16.9
+clock pins of the top's memory macros        core_clk   3     546.4 555.4 566.5 20.1  299.0 316.1 324.8 25.8
+AHB-Lite, ``ahb_*``                          fabric_clk 91    94.7  103.0 115.2 20.5  47.8  52.5  59.9  12.1
+``scan_*[19]``, in shift                     fabric_clk 2     96.4  98.1  99.9  3.5   49.1  49.5  50.0  0.9
+every register                               fabric_clk 103   94.7  102.2 115.2 20.5  47.8  52.1  59.9  12.1
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 The chains of lanes 0 to 3 begin and end at the lanes' pins, so their scan ports count with the
@@ -345,15 +348,15 @@ The lengths below are traced through the routed netlists of both levels of the l
 under Clocks, and the shift simulation of ``make scan-shift`` on the same netlists shifted 4,074
 cycles at 10 ns through all 20 chains and found each length and polarity equal to the trace.
 
-======== ====================================== ========== ============================================ ========
-Chains   Ports                                  Clock      Flip-flops in each                           Output
-======== ====================================== ========== ============================================ ========
-0 to 15  ``scan_in[15:0]``, ``scan_out[15:0]``  core_clk   1,250, 1,250, 1,250 and 1,248 in each lane   true
-16       ``scan_in[16]``, ``scan_out[16]``      core_clk   2,005                                        inverted
-17       ``scan_in[17]``, ``scan_out[17]``      core_clk   2,005                                        inverted
-18       ``scan_in[18]``, ``scan_out[18]``      core_clk   2,003                                        inverted
-19       ``scan_in[19]``, ``scan_out[19]``      fabric_clk 101                                          inverted
-======== ====================================== ========== ============================================ ========
+=========== ======================================= ========== ========================== ========
+Chains      Ports                                   Clock      Flip-flops in each         Output
+=========== ======================================= ========== ========================== ========
+4k, 4k+1    ``scan_in``, ``scan_out`` of lane k     core_clk   1,250                      true
+4k+2, 4k+3  ``scan_in``, ``scan_out`` of lane k     core_clk   1,249                      inverted
+16          ``scan_in[16]``, ``scan_out[16]``       core_clk   2,005                      inverted
+17, 18      ``scan_in[18:17]``, ``scan_out[18:17]`` core_clk   2,004                      true
+19          ``scan_in[19]``, ``scan_out[19]``       fabric_clk 101                        inverted
+=========== ======================================= ========== ========================== ========
 
 That is 26,106 scan flip-flops, and a full load or unload takes 2,005 shift cycles. A chain
 whose output is inverted delivers the complement of the bits shifted in, because the scan

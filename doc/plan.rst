@@ -386,8 +386,8 @@ as the top's test ports do.
 Clock tree
 ----------
 
-``core_clk`` enters the top in the east half of the north edge at (180.4, 400) um, and
-``fabric_clk`` in its west half beside the AHB-Lite pins. Each level builds its own ``core_clk``
+``core_clk`` enters the top in the east half of the north edge, and ``fabric_clk`` in its west
+half beside the AHB-Lite pins. Each level builds its own ``core_clk``
 tree. The lane's tree starts at its clock pin on the north edge, 118.8 um from its west edge, and
 its insertion delay is carried in the lane's timing views. The four lane clock pins therefore lie
 on one vertical line at x = 149.9 um, lane 0's under the north band and the others in the channels
@@ -418,7 +418,7 @@ placed at the centre of its group. A group is found by halving the register set 
 longer side until it holds at most 48 registers in a box of at most 60 um half-perimeter, which
 is the reach of one branch below the tree's second level. The copies are ``ICGx4``. Each copy is
 a sink of the tree above it and the root of its group below, and the tree builder buffers below a
-copy where its group needs it. The lane's 40 gates become 163 and the top's 74 become 178.
+copy where its group needs it. The lane's 40 gates become 171 and the top's 74 become 181.
 
 Registers at the data inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -486,7 +486,7 @@ Targets
 =========================================== ============= =============
 Figure at SS                                Lane          Top
 =========================================== ============= =============
-insertion delay at the registers            at most 350   at most 600
+mean insertion delay at the registers       at most 350   at most 600
 spread of the registers' arrivals           at most 100   at most 100
 clock transition anywhere on the tree       at most 90    at most 90
 =========================================== ============= =============

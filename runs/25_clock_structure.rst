@@ -124,3 +124,106 @@ Release 1.2, +9.0 ps on ``nz_data[401]``, came from the check itself: the constr
 register for the port budgets was the mean over the lanes' registers as well, 14.54 ps before the
 top's own mean. The check now takes the top's registers alone, as the cluster's sign-off does,
 and reads +11.7 ps on Release 1.2.
+
+Layouts of make signoff
+-----------------------
+
+One ``make signoff`` on a clean checkout of 1c1b701, brought to 31b787c before the cluster's
+sign-off run started (that commit changes the top's shift constraints alone, which no layout
+step reads), built both levels (14:44 to 16:23 UTC, exit 2). The lane's whole run gives SIGNOFF
+PASS with 29 checks. The cluster's passes 29 checks and fails ``record`` alone: its cell area
+(5,977.6 against 6,535.6 um2) and wire length (502,690 against 516,420 um) moved more than 2%
+from the figures of Release 1.2. The lane's record run and the cluster's (``signoff run --only
+... --record`` on the same layouts) renewed ``runs/signoff.csv``; the lane's finished before its
+whole run compared, the cluster's after. Of the project's checks all pass but ``make
+clock-slew`` at the cluster. Figures from the whole sign-off runs, the project's checks and
+``make clock-census``:
+
+============================================== ================ ================
+Figure                                         Release 1.2      This build
+============================================== ================ ================
+lane hold buffers (at SI, at D)                3,426 (1,707,    376 (15, 333)
+                                               1,529)
+top hold buffers (at SI, at D)                 10,072 (3,980,   2,655 (139,
+                                               4,412)           2,164)
+lane setup at SS, hold at FF                   +107.8, +11.8    +157.0, +12.6
+cluster setup at SS, hold at FF                +22.7, +14.4     +23.2, +11.8
+flat timing setup at SS, hold at FF            +21.9, +9.0      +22.8, +11.8
+lane clock: mean insertion, spread at SS       274, 36.7        326, 54.3
+top clock: mean insertion, spread at SS        515, 56.6        570, 73.2
+worst clock transition, lane and top at SS     79, 113          65, 107
+lane standard cells, clock network (mW)        6.30, 1.40       6.84, 1.91
+top standard cells, clock network (mW)         5.85, 1.63       5.82, 1.75
+lane cell area, placed instances               4,657, 30,708    4,495, 27,882
+SLVT share, lane and top                       0.7%, 11.1%      0.9%, 20.0%
+lane drop VDD, VSS                             0.376%, 0.373%   0.376%, 0.404%
+============================================== ================ ================
+
+The worst transition at the top, 107.1 ps at SS and 93.2 ps at TT, is on the inputs of three
+trunk buffers at the end of long wires (``clkbuf_4_1_0_core_clk/A`` the worst), over the 90 ps
+limit, so ``make clock-slew`` fails at the cluster and the miss stands in ``signoff/pending``.
+The tree builder sizes its leaves to the limit but not the trunk's wires, and the routed ECO's
+repair leaves clock nets alone. The flat check's hold of +11.8 ps is the lane's own path, now that
+the check takes the top's registers for the port budgets' reference (+9.0 ps before, on a
+cluster input).
+
+Clock gate copies and power
+---------------------------
+
+The lane's whole run gives 6.84 mW of standard-cell power at the workload against 6.30 mW in
+Release 1.2, and the clock network 1.91 mW of it against 1.40 mW. Two lanes built with fewer
+copies of the clock gates, each through ``--only power`` of sign-off, show where it goes:
+
+========================================= ========= ========= ========= =========
+Lane, standard cells at the workload       Release   This      Copies    No
+(mW, sign-off ``power``)                   1.2       release   of 96     copies
+========================================= ========= ========= ========= =========
+clock gates                                40        171       84        40
+clock tree buffers (tree stage)            340       483       324       326
+clock network                              1.398     1.907     1.599     1.506
+hold buffers                               0.081     0.007     0.005     0.006
+other cells                                4.821     4.929     4.927     4.925
+standard cells in all                      6.300     6.843     6.531     6.437
+hold buffers in the netlist                3,426     376       506       433
+setup in the flow's report (ps)            86.6      148.3     167.9     142.4
+hold in the flow's last report (ps)        11.2      12.9      12.9      9.9
+========================================= ========= ========= ========= =========
+
+The hold buffers drew little power in Release 1.2 (0.08 mW), so removing them gives back area
+(the lane's cell area fell from 4,657 to 4,495 um2) but not power. Each copy of a clock gate
+and the buffers below it cost about 3 uW, and even without copies the tree draws 0.1 mW more
+than Release 1.2's, whose leaves aimed at 37.5 ps instead of 69 ps and whose gates were
+``ICGx1``. The other cells draw 0.1 mW more after the setup repair's aim of 80 ps. The power
+target is missed in all three lanes; the build without copies comes closest, at 2.2% over.
+
+Cluster setup
+-------------
+
+The cluster's worst setup path in the whole run is still an input path, ``nz_data[233]`` to
+``u_distributor.u_input.in_ready`` at +23.2 ps (func, SS), followed by ``nz_data[233]`` to
+``token_pending`` (+28.0 ps) and ``x_valid`` to ``u_xbcast.segment_loaded`` (+63.9 ps):
+
+::
+
+                              0.5600    1.1278 ^ input external delay
+     1    0.4488    0.0240    0.0579    1.1876 ^ hold24926/Y (HB3xp67_ASAP7_75t_R)
+                                        1.6481   data arrival time
+    16    9.6213    0.0376    0.0450    1.7245 ^ clkbuf_leaf_58_core_clk/Y (BUFx5_ASAP7_75t_R)
+                              0.0000    1.6851   clock reconvergence pessimism
+                                        0.0232   slack (MET)
+
+The input delay counts from the reference register of the mean arrival (567.8 ps, late), and the
+capture register's clock arrives at 475.1 ps (early): the two clock paths share only the first
+buffers and earn no reconvergence credit, so the 5% derate on each side takes about 52 ps of the
+93 ps between them. The top's insertion delay rose from 515 to 570 ps (mean at SS) with the
+copies of the clock gates, and the net of ``nz_data[233]`` carries a 58 ps delay cell that hold
+repair put ahead of the fan-out, for the register that takes the bit directly. The channels
+between the lanes hold cells of the x broadcast and the collector, but none of the worst setup
+paths passes through them, so the columns were not fenced.
+
+Three attempts aimed at the cluster's setup target of +50 ps: the top's input registers clocked
+25 ps early (``x_valid`` to ``x_ready`` then missed by 17.6 ps in the flow), a setup aim of 50 ps
+at the top (a chain of slew buffers left -132.3 ps in the flow), and the layout kept, +23.2 ps
+at sign-off. The target stays open; a shorter path from the clock pin to the lanes, which would
+let the top's registers sit earlier, and a hold delay on the branch of the direct register
+alone are the next steps.

@@ -11,64 +11,76 @@ AHB-Lite register block and a memory BIST controller, 23 SRAM macros in all. The
 
 ## Status
 
-**Release 1.2. Both levels are signed off.** One `make signoff` on a clean checkout of commit
-46383fc gives SIGNOFF PASS for the lane `spmv_lane` and for the cluster `spmv_cluster`, and every
-one of the project's own checks passes. The lane's run with the release bars also gives SIGNOFF
-PASS, and so does the cluster's run with those bars on the same layouts. `signoff/pending` is
-empty.
+**Release 1.2 (commit 46383fc) is the signed-off state. The clock rework after it is built and
+signed off at the lane, and open at the cluster.**
 
-Release 1.2 widens the margins that Release 1.1 left thin (`runs/24_drop_and_hold.rst`). The
-lane's grid now has M5 straps between its two FIFOs, where rows that end at the first x buffer's
-halo were fed from 10 um away, and its drop fell from 0.790% to 0.376% of the 0.8% share. The
-lane's flow repairs hold to 15 ps, and the cluster's ECO stage brings every path under 10 ps of
-hold up to 12 ps on the routed database, so hold at FF rose from +7.8 to +11.8 ps in the lane,
-from +3.0 to +14.4 ps in the cluster and from +3.0 to +9.0 ps in flat timing. The RTL is
-unchanged since Release 1.1.
+The clock rework removes most of the hold buffers that Release 1.2 carried
+(`runs/25_clock_structure.rst`). Each clock gate of the RTL is copied once for every group of its
+registers that lie together and placed among them, the lane's input registers take the clock
+25 ps early, the scan chains are stitched again along the built tree, the library's delay cells
+serve hold repair, and hold is repaired to zero slack in the flow and to 12 ps by an ECO on the
+routed database of each level, without padding the paths that already meet it. Clock paths are
+limited to 90 ps of transition in every mode, and `make clock-slew` checks every pin of both
+trees against it. The hold buffers fell from 3,426 to 376 in the lane and from 10,072 to 2,655
+at the top. The RTL and the testbench are unchanged since Release 1.2.
 
-The thinnest margin is now the cluster's setup slack, +22.7 ps at SS (+51.3 ps in Release 1.1),
-on a path from the collector in the east column to a lane output register of the distributor in
-the west column that the new placement made long. Release 1.0 and 1.1 are described in
-`runs/22_release.rst` and `runs/23_result_bypass.rst`. All three RTL changes after the freeze
-have their reasons in `runs/` and are listed in "Ogaki-SpMV cluster plan", section RTL freeze.
+One `make signoff` on a clean checkout of commit 1c1b701, brought to 31b787c before the
+cluster's sign-off run (a change of the top's shift constraints alone, which no layout step
+reads), gives SIGNOFF PASS for the lane. The cluster's whole run passes 29 checks and fails
+`record` alone: its cell area (5,978 against 6,536 um2) and wire length (2.7% less) moved more
+than 2% from the figures that Release 1.2 recorded. A record run on the same layouts renewed
+`runs/signoff.csv` after the whole run had compared, and no whole run of the cluster has read the
+renewed figures yet.
+
+Of the project's own checks, every one passes but `make clock-slew`, which finds 3 inputs of the
+top's trunk buffers at 107.1 ps against the 90 ps limit at SS (93.2 ps at TT). That miss stands
+in `signoff/pending`. Two targets of the rework are also missed: the cluster's setup is +23.2 ps
+at SS against +50 ps, on an input path whose capture clock shares little with the reference
+register's, and the lane's standard cells draw 6.84 mW at the workload against 6.30 mW before,
+since the copied clock gates cost 0.4 mW of clock power. Each is described with its attempts in
+`runs/25_clock_structure.rst`.
+
+Release 1.0 to 1.2 are described in `runs/22_release.rst`, `runs/23_result_bypass.rst` and
+`runs/24_drop_and_hold.rst`. All three RTL changes after the freeze have their reasons in `runs/`
+and are listed in "Ogaki-SpMV cluster plan", section RTL freeze.
 
 ## Targets and results
 
-Every figure is from one `make signoff` on a clean checkout of commit 46383fc (build folder
-empty, 4 threads): the lane's whole run `build/signoff/spmv_lane`, the cluster's
-`build/signoff/spmv_cluster`, and the project's checks after them. The commits after it change
-documents only. The bench figures are from `+test=workload` and the largest over the runs that
-check latency.
+Every figure is from the `make signoff` named above (build folder empty, 4 threads): the lane's
+whole run `build/signoff/spmv_lane`, the cluster's `build/signoff/spmv_cluster`, and the
+project's checks after them. The bench figures are from `+test=workload` and the largest over
+the runs that check latency.
 
 | Target | Limit | Lane | Cluster | Source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +107.8 ps | +22.7 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
-| hold at FF | >= 0 | +11.8 ps | +14.4 ps | whole sign-off runs |
-| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +21.9 ps at SS, hold +9.0 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +157.0 ps | +23.2 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
+| hold at FF | >= 0 | +12.6 ps | +11.8 ps | whole sign-off runs |
+| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +22.8 ps at SS, hold +11.8 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
+| clock transition on every clock pin | 90 ps in the constraints | 65.0 ps at SS | 107.1 ps at SS at 3 trunk buffer inputs: missed | `make clock-slew` |
 | uncertainty, port budgets | 40/10 ps; 560, 500, 1,000 ps | in the SDC, `sdc` check passes | same | whole sign-off runs |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met, with no slew or capacitance repair after routing | sign-off `electrical` |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off `electrical` |
 | throughput, dense-band workload | 4.0 nonzeros a cycle | | 4.0000 (stream 3.9485) | bench `+test=workload` |
 | row latency without backpressure | 56 cycles | long row 32 of its 32 | 55, in the mid-pass token stream; 45 in the dense band | bench, every latency-checked run; `make lane-latency` |
 | slot compare and select | one cycle | one cycle by design | | `runs/01_first_placement.rst` |
-| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.376% VDD, 0.373% VSS | 0.978% VSS, 0.875% VDD, at the row-pointer buffer | sign-off `ir` |
-| the same at 1.25 times that power | 3% for both levels together | 0.47% VDD | 1.22% VSS, 1.09% VDD; both levels 1.69% VSS, 1.56% VDD | scaled, static drop is linear |
+| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.376% VDD, 0.404% VSS | 0.976% VSS at the row-pointer buffer, 0.887% VDD; x1.25 with the lane's: 1.73% VSS, 1.58% VDD of 3% | sign-off `ir` |
 | bench coverage; mutants caught (control logic) | sign-off limits | 98.2% of lines, 98.6% of branches; 28 of 30 (18 of 20) | 98.9% of lines, 98.8% of branches; 29 of 30 (20 of 20) | sign-off `coverage`, `mutants` |
 | memory BIST on all 23 macros, final netlist | passes | | passes, done after 5,133 cycles, each stuck macro found | `make bist-netlist` |
 | scan shift, 20 chains at 10 ns; four-state | passes | 4 chains; passes | 20 chains, 26,106 flops; passes | `make scan-shift`, `make fourstate` |
-| SLVT share of cells | at most 28% | 0.7% | 11.1% | `make cell-mix-final` |
+| SLVT share of cells | at most 28% | 0.9% | 20.0% | `make cell-mix-final` |
 | DRC and LVS | clean | clean, passes | clean, LVS passes | whole sign-off runs |
 | outline | 12,500 to 12,600 um2; 79,900 to 80,100 um2 | 12,549 um2 | 80,000 um2 | sign-off `goals` |
-| cells | 25,000 and 13,000 estimated | 24,279 synthesized, 30,708 placed | 26,170 synthesized, 53,104 placed; 123,224 with the four lanes | synthesis, sign-off `size` |
+| cells | 25,000 and 13,000 estimated | 24,279 synthesized, 27,882 placed | 26,270 synthesized, 46,486 placed; 123,324 with the four lanes | synthesis, sign-off `size` and `placement` |
+| hold buffers | half of Release 1.2's | 376 (3,426 before) | 2,655 (10,072 before) | `make clock-census` |
+| standard-cell power at the workload | no more than Release 1.2's | 6.84 mW, clock 1.91 mW: missed (6.30 mW before) | 5.82 mW, clock 1.75 mW (5.85 mW before) | sign-off `power` |
 
-The drop figures rest on the specification's macro power and on typical-only SRAM views, so they
-are estimates. The cluster's figures count the lanes at their own run's 29.4 mW each, 136.0 mW in
-all. Drop maps of the cluster (worst drop red at the 1.6% share):
+In the cells row, 123,324 is the sign-off command's count of logic cells over all levels. The placed instances of the cluster with its four lanes, tap cells and hold buffers included, are 46,486 + 4 x 27,882 = 158,014 in this build (53,104 + 4 x 30,708 = 175,936 in Release 1.2), against the specification's estimate of about 113,000. The drop figures rest on the specification's macro power and on typical-only
+SRAM views, so they are estimates. Drop maps of the cluster of Release 1.2 (worst drop red at the
+1.6% share):
 <img src="doc/images/spmv_cluster_drop_VSS.png" alt="VSS drop map of the cluster" width="100">
 <img src="doc/images/spmv_cluster_drop_VDD.png" alt="VDD drop map of the cluster" width="100">
 
-With the release bars (`signoff run signoff/NAME.toml --release`), both levels give SIGNOFF PASS
-on the same layouts (`runs/24_drop_and_hold.rst`, and for the earlier releases
-`runs/22_release.rst` and `runs/23_result_bypass.rst`). The hand-off views, the drop results and
-what integration needs are in `doc/integration.rst`.
+The hand-off views, the drop results and what integration needs are in `doc/integration.rst`;
+its views, drop and power tables are still those of Release 1.2.
 
 ## Building and testing
 
@@ -84,7 +96,7 @@ and the `signoff` command, which is the project's sign-off. Build outputs go to 
 | `make route-cluster` | the lane and its views, then the cluster, to GDS |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` runs and the project's own checks |
 | `make handoff` | after `make signoff`: GDS, database, DEF, netlist, LEF, Liberty at three corners, the sign-off runs' SPEF of each corner and the SDC of each mode, for both levels in `build/handoff`, each file checked against the hashes that the whole runs recorded |
-| `make checks` | the project's own checks: the lane's row latency against its budget, scan shift through all 20 chains, four-state simulation, BIST on the final netlist, flat timing of the cluster with its lanes |
+| `make checks` | the project's own checks: the lane's row latency against its budget, scan shift through all 20 chains, four-state simulation, BIST on the final netlist, flat timing of the cluster with its lanes, the slew at every clock pin against the constraints' limit (`make clock-slew`), and the census of clock trees and hold buffers (`make clock-census`) |
 | `make port-model` | the cluster's ports timed by its handed-off Liberty against flat timing |
 | `make clock-report`, `make pin-table` | clock arrival and skew at the port registers; pins by edge, layer and offset |
 | `make drop-map` | drop maps of each level and rail from the whole sign-off runs |
