@@ -159,9 +159,10 @@ SLVT share, lane and top                       0.7%, 11.1%      0.9%, 20.0%
 lane drop VDD, VSS                             0.376%, 0.373%   0.376%, 0.404%
 ============================================== ================ ================
 
-The worst transition at the top, 107.1 ps at SS and 93.2 ps at TT, is on the inputs of three
-trunk buffers at the end of long wires (``clkbuf_4_1_0_core_clk/A`` the worst), over the 90 ps
-limit, so ``make clock-slew`` fails at the cluster and the miss stands in ``signoff/pending``.
+The worst transitions at the top, 107.1 ps at SS and 93.2 ps at TT, are on three clock pins at
+the end of long wires: the inputs of the trunk buffers ``clkbuf_4_1_0_core_clk`` (107.1 ps) and
+``clkbuf_4_2_0_core_clk`` (94.7 ps) and the clock input of ``u_mbist.u_operand_gate.u_icg_copy3``
+(92.7 ps), over the 90 ps limit, so ``make clock-slew`` fails at the cluster and the miss stands in ``signoff/pending``.
 The tree builder sizes its leaves to the limit but not the trunk's wires, and the routed ECO's
 repair leaves clock nets alone. The flat check's hold of +11.8 ps is the lane's own path, now that
 the check takes the top's registers for the port budgets' reference (+9.0 ps before, on a

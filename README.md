@@ -32,8 +32,9 @@ than 2% from the figures that Release 1.2 recorded. A record run on the same lay
 `runs/signoff.csv` after the whole run had compared, and no whole run of the cluster has read the
 renewed figures yet.
 
-Of the project's own checks, every one passes but `make clock-slew`, which finds 3 inputs of the
-top's trunk buffers at 107.1 ps against the 90 ps limit at SS (93.2 ps at TT). That miss stands
+Of the project's own checks, every one passes but `make clock-slew`, which finds 3 clock pins of the
+top at the end of long wires, two trunk buffer inputs and a clock gate copy's clock input, at up
+to 107.1 ps against the 90 ps limit at SS (93.2 ps at TT). That miss stands
 in `signoff/pending`. Two targets of the rework are also missed: the cluster's setup is +23.2 ps
 at SS against +50 ps, on an input path whose capture clock shares little with the reference
 register's, and the lane's standard cells draw 6.84 mW at the workload against 6.30 mW before,
@@ -56,7 +57,7 @@ the runs that check latency.
 | core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +157.0 ps | +23.2 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
 | hold at FF | >= 0 | +12.6 ps | +11.8 ps | whole sign-off runs |
 | flat timing, cluster with its lanes | setup and hold >= 0 | | setup +22.8 ps at SS, hold +11.8 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
-| clock transition on every clock pin | 90 ps in the constraints | 65.0 ps at SS | 107.1 ps at SS at 3 trunk buffer inputs: missed | `make clock-slew` |
+| clock transition on every clock pin | 90 ps in the constraints | 65.0 ps at SS | 107.1 ps at SS at 3 pins on long trunk wires: missed | `make clock-slew` |
 | uncertainty, port budgets | 40/10 ps; 560, 500, 1,000 ps | in the SDC, `sdc` check passes | same | whole sign-off runs |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off `electrical` |
 | throughput, dense-band workload | 4.0 nonzeros a cycle | | 4.0000 (stream 3.9485) | bench `+test=workload` |
