@@ -3,32 +3,32 @@ spmv_cluster,bench_cycles,27101
 spmv_cluster,bench_nonzeros_per_cycle,4
 spmv_cluster,bench_row_latency_cycles,45
 spmv_cluster,bench_stream_nonzeros_per_cycle,3.9485
-spmv_cluster,cell_area_um2,6535.65
+spmv_cluster,cell_area_um2,5977.58
 spmv_cluster,core_area_um2,79958.8
 spmv_cluster,die_area_um2,80000
 spmv_cluster,excepted_endpoints,624
 spmv_cluster,exceptions,26
-spmv_cluster,hold_slack_ns,0.014438
+spmv_cluster,hold_slack_ns,0.011777
 spmv_cluster,max_delays_ns,1.25
 spmv_cluster,period_ns,1.25
-spmv_cluster,power_mw,135.614
-spmv_cluster,setup_slack_ns,0.022701
-spmv_cluster,synth_cells,26521
-spmv_cluster,timed_endpoints,42486
-spmv_cluster,wire_length_um,516424
+spmv_cluster,power_mw,138.127
+spmv_cluster,setup_slack_ns,0.023249
+spmv_cluster,synth_cells,26270
+spmv_cluster,timed_endpoints,42807
+spmv_cluster,wire_length_um,502691
 spmv_lane,bench_cycles,27101
 spmv_lane,bench_nonzeros_per_cycle,4
 spmv_lane,bench_row_latency_cycles,45
 spmv_lane,bench_stream_nonzeros_per_cycle,3.9485
-spmv_lane,cell_area_um2,4656.98
+spmv_lane,cell_area_um2,4494.91
 spmv_lane,core_area_um2,12548.6
 spmv_lane,die_area_um2,12548.6
 spmv_lane,excepted_endpoints,0
-spmv_lane,exceptions,7
-spmv_lane,hold_slack_ns,0.011768
+spmv_lane,exceptions,6
+spmv_lane,hold_slack_ns,0.012647
 spmv_lane,period_ns,1.25
-spmv_lane,power_mw,29.2864
-spmv_lane,setup_slack_ns,0.107752
+spmv_lane,power_mw,29.9263
+spmv_lane,setup_slack_ns,0.157039
 spmv_lane,synth_cells,24279
-spmv_lane,timed_endpoints,32664
-spmv_lane,wire_length_um,252893
+spmv_lane,timed_endpoints,38226
+spmv_lane,wire_length_um,266862

@@ -32,11 +32,11 @@ than 2% from the figures that Release 1.2 recorded. A record run on the same lay
 `runs/signoff.csv` after the whole run had compared, and no whole run of the cluster has read the
 renewed figures yet.
 
-Of the project's own checks, every one passes but `make clock-slew`, which finds 3 clock pins of the
-top at the end of long wires, two trunk buffer inputs and a clock gate copy's clock input, at up
-to 107.1 ps against the 90 ps limit at SS (93.2 ps at TT). That miss stands
-in `signoff/pending`. Two targets of the rework are also missed: the cluster's setup is +23.2 ps
-at SS against +50 ps, on an input path whose capture clock shares little with the reference
+Of the project's own checks, every one passes but `make clock-slew`, which finds 3 clock pins of
+the top at the end of long wires, two trunk buffer inputs and a clock gate copy's clock input, at
+up to 107.1 ps against the 90 ps limit at SS (93.2 ps at TT). That miss stands in
+`signoff/pending`. Two targets of the rework are also missed: the cluster's setup is +23.2 ps at
+SS against +50 ps, on an input path whose capture clock shares little with the reference
 register's, and the lane's standard cells draw 6.84 mW at the workload against 6.30 mW before,
 since the copied clock gates cost 0.4 mW of clock power. Each is described with its attempts in
 `runs/25_clock_structure.rst`.
@@ -74,9 +74,12 @@ the runs that check latency.
 | hold buffers | half of Release 1.2's | 376 (3,426 before) | 2,655 (10,072 before) | `make clock-census` |
 | standard-cell power at the workload | no more than Release 1.2's | 6.84 mW, clock 1.91 mW: missed (6.30 mW before) | 5.82 mW, clock 1.75 mW (5.85 mW before) | sign-off `power` |
 
-In the cells row, 123,324 is the sign-off command's count of logic cells over all levels. The placed instances of the cluster with its four lanes, tap cells and hold buffers included, are 46,486 + 4 x 27,882 = 158,014 in this build (53,104 + 4 x 30,708 = 175,936 in Release 1.2), against the specification's estimate of about 113,000. The drop figures rest on the specification's macro power and on typical-only
-SRAM views, so they are estimates. Drop maps of the cluster of Release 1.2 (worst drop red at the
-1.6% share):
+In the cells row, 123,324 is the sign-off command's count of logic cells over all levels. The
+placed instances of the cluster with its four lanes, tap cells and hold buffers included, are
+46,486 + 4 x 27,882 = 158,014 in this build (53,104 + 4 x 30,708 = 175,936 in Release 1.2),
+against the specification's estimate of about 113,000. The drop figures rest on the
+specification's macro power and on typical-only SRAM views, so they are estimates. Drop maps of
+the cluster of Release 1.2 (worst drop red at the 1.6% share):
 <img src="doc/images/spmv_cluster_drop_VSS.png" alt="VSS drop map of the cluster" width="100">
 <img src="doc/images/spmv_cluster_drop_VDD.png" alt="VDD drop map of the cluster" width="100">
 
