@@ -38,7 +38,9 @@ the runs recorded, and copies a file only if they are equal. Each level's folder
 ``MANIFEST`` with the runs' verdicts and each file's source and hash, and the whole hand-off a
 ``SHA256SUMS``. The check was seen to fail on a GDS with one byte changed, on a missing run, and
 on a file that a run did not record. The database and the netlist are not recorded by the runs,
-so they are hashed into the manifest without that comparison.
+so they are hashed into the manifest without that comparison. On the build of ``make signoff`` on
+commit 31b787c, ``make handoff`` copied 14 files for each level. The cluster's manifest records
+its run's verdict, FAIL, which comes from the ``record`` check alone (runs/25_clock_structure.rst).
 
 Each Liberty view is written in a session with its corner alone loaded, from constraints without
 a driving cell, and the cluster's from the sign-off run's parasitics of that corner. The check
@@ -59,37 +61,37 @@ The cluster's Liberty views are what integration times the cluster by. ``make po
 its ports with the slow and the fast view against flat timing of the cluster with its four
 lanes, both on the whole sign-off runs' parasitics, in func mode, with port delays of 0 ps from
 the edge at the clock port, BUFx4 drivers and 10 fF loads (``scripts/port_model_compare.py``,
-on the layouts of ``make signoff`` on commit 46383fc). An input's setup slack is the largest
+on the layouts of ``make signoff`` on commit 31b787c). An input's setup slack is the largest
 external delay it allows, and a negative hold slack the least external delay it needs. The
 check fails above 5 ps of difference.
 
 ===========  =====  ========================  =========  ==========  =================
 check        ports  quantity                  flat (ps)  model (ps)  model - flat (ps)
 ===========  =====  ========================  =========  ==========  =================
-setup at SS  nz_*   input to register slack   1108.1     1108.0      -0.1
-setup at SS  nz_*   register to output slack  319.5      319.4       -0.1
-setup at SS  nz_*   clock to output           890.5      890.6       0.1
-setup at SS  x_*    input to register slack   1138.4     1137.7      -0.7
-setup at SS  x_*    register to output slack  319.0      318.9       -0.1
-setup at SS  x_*    clock to output           891.0      891.1       0.1
-setup at SS  rs_*   input to register slack   1124.7     1124.5      -0.2
-setup at SS  rs_*   register to output slack  277.9      277.8       -0.1
-setup at SS  rs_*   clock to output           932.1      932.2       0.1
-setup at SS  ahb_*  input to register slack   1402.7     1402.7      0.0
-setup at SS  ahb_*  register to output slack  1642.0     1641.8      -0.2
-setup at SS  ahb_*  clock to output           318.0      318.2       0.2
-hold at FF   nz_*   input to register slack   -218.9     -217.8      1.1
-hold at FF   nz_*   register to output slack  394.8      394.7       -0.1
-hold at FF   nz_*   clock to output           404.8      404.7       -0.1
-hold at FF   x_*    input to register slack   -211.8     -211.5      0.3
-hold at FF   x_*    register to output slack  372.2      372.2       0.0
-hold at FF   x_*    clock to output           382.2      382.2       0.0
-hold at FF   rs_*   input to register slack   -206.1     -206.0      0.1
-hold at FF   rs_*   register to output slack  334.7      334.6       -0.1
-hold at FF   rs_*   clock to output           344.7      344.6       -0.1
-hold at FF   ahb_*  input to register slack   -31.6      -31.6       0.0
-hold at FF   ahb_*  register to output slack  98.3       98.2        -0.1
-hold at FF   ahb_*  clock to output           108.3      108.2       -0.1
+setup at SS  nz_*   input to register slack   1120.5     1120.5      0.0
+setup at SS  nz_*   register to output slack  336.0      334.8       -1.2
+setup at SS  nz_*   clock to output           874.0      875.2       1.2
+setup at SS  x_*    input to register slack   1161.6     1161.1      -0.5
+setup at SS  x_*    register to output slack  316.5      315.7       -0.8
+setup at SS  x_*    clock to output           893.5      894.3       0.8
+setup at SS  rs_*   input to register slack   1115.5     1115.0      -0.5
+setup at SS  rs_*   register to output slack  221.7      220.4       -1.3
+setup at SS  rs_*   clock to output           988.3      989.6       1.3
+setup at SS  ahb_*  input to register slack   1408.3     1408.1      -0.2
+setup at SS  ahb_*  register to output slack  1685.8     1685.8      0.0
+setup at SS  ahb_*  clock to output           274.2      274.2       0.0
+hold at FF   nz_*   input to register slack   -245.8     -245.6      0.2
+hold at FF   nz_*   register to output slack  343.7      343.6       -0.1
+hold at FF   nz_*   clock to output           353.7      353.6       -0.1
+hold at FF   x_*    input to register slack   -241.6     -241.4      0.2
+hold at FF   x_*    register to output slack  419.7      419.4       -0.3
+hold at FF   x_*    clock to output           429.7      429.4       -0.3
+hold at FF   rs_*   input to register slack   -238.1     -237.7      0.4
+hold at FF   rs_*   register to output slack  341.3      341.2       -0.1
+hold at FF   rs_*   clock to output           351.3      351.2       -0.1
+hold at FF   ahb_*  input to register slack   -16.9      -16.9       0.0
+hold at FF   ahb_*  register to output slack  75.0       74.9        -0.1
+hold at FF   ahb_*  clock to output           85.0       84.9        -0.1
 ===========  =====  ========================  =========  ==========  =================
 
 Placement
