@@ -28,33 +28,17 @@ foreach file [concat $::env(SDC) $::env(DEF) $::env(SPEF) $::env(BLOCK_LEFS) $::
 set ::failures {}
 
 # cell libraries of the corner
-set corner_tag [dict get {slow SS typical TT fast FF} $::env(CORNER)]
-set platform $::env(FLOW_HOME)/platforms/asap7
-set library_dir $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach library [list AO_${vt}_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
-                     OA_${vt}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${corner_tag}_nldm_220123.lib] {
-    read_liberty $library_dir/asap7sc7p5t_$library
-  }
-}
+source [file join [file dirname [info script]] kit_views.tcl]
+read_cell_libraries $::env(CORNER) {slow SS typical TT fast FF}
 
 # the memories have one typical view, used at every corner
-foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64} {
-  read_liberty $library_dir/$macro.lib
-}
+read_memory_libraries
 foreach library $::env(BLOCK_LIBS) {
   read_liberty $library
 }
 
 # routed layout and the sign-off run's parasitics of the corner
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-}
-foreach lef $::env(BLOCK_LEFS) {
-  read_lef $lef
-}
+read_layout_lefs $::env(BLOCK_LEFS)
 read_def $::env(DEF)
 set design [[ord::get_db_block] getName]
 if {[catch {read_spef $::env(SPEF)} message]} {

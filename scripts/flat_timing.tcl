@@ -1,20 +1,11 @@
 # environment: MODE, CORNER (slow or fast), SDC, TOP_NETLIST, LANE_NETLIST, REPORT,
 # and for a routed layout TOP_SPEF and LANE_SPEF of that corner
 
-set corner_tag [dict get {slow SS fast FF} $::env(CORNER)]
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach library [list AO_${vt}_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
-                     OA_${vt}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${corner_tag}_nldm_220123.lib] {
-    read_liberty $library_dir/asap7sc7p5t_$library
-  }
-}
+source [file join [file dirname [info script]] kit_views.tcl]
+read_cell_libraries $::env(CORNER)
 
 # the memories have one typical view, used at both corners
-foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64} {
-  read_liberty $library_dir/$macro.lib
-}
+read_memory_libraries
 
 # the top with the lanes' netlist in place of their views
 read_verilog $::env(LANE_NETLIST)

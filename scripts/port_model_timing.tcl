@@ -3,22 +3,13 @@
 # setup at the slow corner, hold at the fast one, of the cluster's port groups, with the same constraints
 # in both views: clocks at the ports, port delays of 0 against the group's clock, func mode
 
-set corner_tag [dict get {slow SS fast FF} $::env(CORNER)]
+source [file join [file dirname [info script]] kit_views.tcl]
 set check [dict get {slow max fast min} $::env(CORNER)]
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach library [list AO_${vt}_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
-                     OA_${vt}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${corner_tag}_nldm_220123.lib] {
-    read_liberty $library_dir/asap7sc7p5t_$library
-  }
-}
+read_cell_libraries $::env(CORNER)
 
 set flat [expr {$::env(VIEW) eq "flat"}]
 if {$flat} {
-  foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64} {
-    read_liberty $library_dir/$macro.lib
-  }
+  read_memory_libraries
   read_verilog $::env(LANE_NETLIST)
   read_verilog $::env(TOP_NETLIST)
   link_design spmv_cluster
