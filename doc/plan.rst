@@ -451,6 +451,18 @@ clock-slew``, part of ``make checks`` and so of ``make signoff``, reads the slew
 the tree (buffers, clock gates and clock pins, with the lanes' and the macros' clock pins at the
 top) on the final layout at each corner and mode, and fails where one is over.
 
+The builder sizes the leaves for its aim but sees the clock wires as straight lines. At the top it
+places some trunk buffers in the channels between the lanes, and the wire from a buffer in the east
+column to buffers in two channels has to run round the lane between them, since a lane's abstract
+blocks M1 to M6 and leaves only the vertical M7 over it. In the first layout of this tree one such
+net carried 107 ps to its far sink at SS. The ECO on the routed database therefore reads the slew
+at every clock pin on the routed parasitics first, and gives each net with a sink over 80 ps a
+second driver: a copy of its buffer beside the first, on the same input net, which takes the worst
+sink and every sink nearer to it than to the driver, so that each of the two wires runs to one
+side only. The aim lies 10 ps under the limit, since sign-off's extraction read clock pins up to
+8.2 ps slower than the flow's. The step runs in up to two rounds, each on the parasitics of the
+last, before the ECO's hold repair; the lane, whose slowest clock pin reads 65 ps, needs none.
+
 Hold repair
 ~~~~~~~~~~~
 

@@ -68,6 +68,10 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = -0.01
 export HOLD_UNCERTAINTY = 10
 export ECO_HOLD_TARGET = 12
+# the ECO gives a clock net a second driver where a sink's transition at SS on the routed parasitics
+# passes 80 ps, 10 ps under the constraints' clock-path limit: sign-off's extraction read clock pins
+# up to 8.2 ps slower than the flow's (runs/26_clock_slew.rst)
+export CLOCK_SLEW_AIM = 80
 # setup repair aims 20 ps above zero, and hold repair may not take a path below that: without it hold
 # buffers at shared endpoints left the worst path at -2.3 ps in the flow (runs/20_cluster_setup_margin.rst);
 # an aim of 50 ps left a chain of slew buffers on a long net at -132 ps (runs/25_clock_structure.rst)

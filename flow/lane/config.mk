@@ -74,6 +74,10 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = -0.01
 export HOLD_UNCERTAINTY = 10
 export ECO_HOLD_TARGET = 12
+# the ECO gives a clock net a second driver where a sink's transition at SS on the routed parasitics
+# passes 80 ps, 10 ps under the constraints' clock-path limit: sign-off's extraction read clock pins
+# up to 8.2 ps slower than the flow's (runs/26_clock_slew.rst)
+export CLOCK_SLEW_AIM = 80
 # setup repair aims 80 ps above zero: without an aim the repair after global routing left the worst
 # path at 28 ps, where sign-off read 77 ps against 108 ps before (runs/25_clock_structure.rst)
 export SETUP_SLACK_MARGIN = 80
