@@ -39,8 +39,8 @@ the runs recorded, and copies a file only if they are equal. Each level's folder
 ``SHA256SUMS``. The check was seen to fail on a GDS with one byte changed, on a missing run, and
 on a file that a run did not record. The database and the netlist are not recorded by the runs,
 so they are hashed into the manifest without that comparison. On the build of ``make signoff`` on
-commit 31b787c, ``make handoff`` copied 14 files for each level. The cluster's manifest records
-its run's verdict, FAIL, which comes from the ``record`` check alone (runs/25_clock_structure.rst).
+commit 8fe5e21 (Release 1.3), ``make handoff`` copied 14 files for each level, and both manifests
+record their run's verdict, PASS.
 
 Each Liberty view is written in a session with its corner alone loaded, from constraints without
 a driving cell, and the cluster's from the sign-off run's parasitics of that corner. The check
@@ -61,34 +61,34 @@ The cluster's Liberty views are what integration times the cluster by. ``make po
 its ports with the slow and the fast view against flat timing of the cluster with its four
 lanes, both on the whole sign-off runs' parasitics, in func mode, with port delays of 0 ps from
 the edge at the clock port, BUFx4 drivers and 10 fF loads (``scripts/port_model_compare.py``,
-on the layouts of ``make signoff`` on commit 31b787c). An input's setup slack is the largest
+on the layouts of ``make signoff`` on commit 8fe5e21). An input's setup slack is the largest
 external delay it allows, and a negative hold slack the least external delay it needs. The
 check fails above 5 ps of difference.
 
 ===========  =====  ========================  =========  ==========  =================
 check        ports  quantity                  flat (ps)  model (ps)  model - flat (ps)
 ===========  =====  ========================  =========  ==========  =================
-setup at SS  nz_*   input to register slack   1120.5     1120.5      0.0
-setup at SS  nz_*   register to output slack  336.0      334.8       -1.2
-setup at SS  nz_*   clock to output           874.0      875.2       1.2
-setup at SS  x_*    input to register slack   1161.6     1161.1      -0.5
-setup at SS  x_*    register to output slack  316.5      315.7       -0.8
-setup at SS  x_*    clock to output           893.5      894.3       0.8
-setup at SS  rs_*   input to register slack   1115.5     1115.0      -0.5
-setup at SS  rs_*   register to output slack  221.7      220.4       -1.3
-setup at SS  rs_*   clock to output           988.3      989.6       1.3
+setup at SS  nz_*   input to register slack   1100.2     1100.2      0.0
+setup at SS  nz_*   register to output slack  382.9      381.7       -1.2
+setup at SS  nz_*   clock to output           827.1      828.3       1.2
+setup at SS  x_*    input to register slack   1141.7     1141.2      -0.5
+setup at SS  x_*    register to output slack  336.5      335.7       -0.8
+setup at SS  x_*    clock to output           873.5      874.3       0.8
+setup at SS  rs_*   input to register slack   1073.4     1072.9      -0.5
+setup at SS  rs_*   register to output slack  267.9      266.6       -1.3
+setup at SS  rs_*   clock to output           942.1      943.4       1.3
 setup at SS  ahb_*  input to register slack   1408.3     1408.1      -0.2
 setup at SS  ahb_*  register to output slack  1685.8     1685.8      0.0
 setup at SS  ahb_*  clock to output           274.2      274.2       0.0
-hold at FF   nz_*   input to register slack   -245.8     -245.6      0.2
-hold at FF   nz_*   register to output slack  343.7      343.6       -0.1
-hold at FF   nz_*   clock to output           353.7      353.6       -0.1
-hold at FF   x_*    input to register slack   -241.6     -241.4      0.2
-hold at FF   x_*    register to output slack  419.7      419.4       -0.3
-hold at FF   x_*    clock to output           429.7      429.4       -0.3
-hold at FF   rs_*   input to register slack   -238.1     -237.7      0.4
-hold at FF   rs_*   register to output slack  341.3      341.2       -0.1
-hold at FF   rs_*   clock to output           351.3      351.2       -0.1
+hold at FF   nz_*   input to register slack   -230.4     -230.2      0.2
+hold at FF   nz_*   register to output slack  329.1      329.1       0.0
+hold at FF   nz_*   clock to output           339.1      339.1       0.0
+hold at FF   x_*    input to register slack   -226.3     -226.0      0.3
+hold at FF   x_*    register to output slack  389.8      389.7       -0.1
+hold at FF   x_*    clock to output           399.8      399.7       -0.1
+hold at FF   rs_*   input to register slack   -219.8     -219.4      0.4
+hold at FF   rs_*   register to output slack  312.0      311.9       -0.1
+hold at FF   rs_*   clock to output           322.0      321.9       -0.1
 hold at FF   ahb_*  input to register slack   -16.9      -16.9       0.0
 hold at FF   ahb_*  register to output slack  75.0       74.9        -0.1
 hold at FF   ahb_*  clock to output           85.0       84.9        -0.1
@@ -113,7 +113,7 @@ and a 0.024 by 0.084 um shape on M5 on the north edge. The pins of ``nz_data``, 
 the routed DEF of each level and writes its pins by bus, edge and layer, with the first and last
 offset and the pitch, to ``build/doc/pins_cluster.rst`` and ``build/doc/pins_lane.rst``. An offset is the distance in um
 along the edge from the die's lower left corner to the pin's centre. The cluster's 1,070 signal
-pins in the routed layout of ``make signoff`` on commit 31b787c are grouped
+pins in the routed layout of ``make signoff`` on commit 8fe5e21 are grouped
 below by interface.
 
 ===== ===== ===== ===================== ===============================================================
@@ -181,11 +181,14 @@ Each clock enters at one pin on the north edge and drives a tree of the cluster'
 ``core_clk`` tree also drives the clock pins of the four lanes, each with its own tree behind
 it, whose insertion delay the lane's Liberty views carry. The trees are built of ``BUFx4f`` to
 ``BUFx24`` buffers and the clock gates, each gate copied among its registers, and every mode
-limits the transition anywhere on a clock path to 90 ps. ``make clock-report`` measures the
-arrival of the rising edge at the clock pins of the registers that capture the inputs or launch
-the outputs of each port group, and at every register of each clock. It reads the routed
-cluster (``6_final.def`` of the layout of ``make signoff`` on commit 31b787c) with the
-parasitics of that layout's whole sign-off run, the lanes by their Liberty views, and the
+limits the transition anywhere on a clock path to 90 ps. Where a routed clock wire of the top
+has to run round a lane, the layout's ECO gives the net a second driver ("Ogaki-SpMV cluster
+plan", section Transition limit); in this layout four nets have one. The slowest clock pin reads
+81.8 ps at SS at the top and 65.0 ps in the lane (``make clock-slew``). ``make clock-report``
+measures the arrival of the rising edge at the clock pins of the registers that capture the
+inputs or launch the outputs of each port group, and at every register of each clock. It reads
+the routed cluster (``6_final.def`` of the layout of ``make signoff`` on commit 8fe5e21) with
+the parasitics of that layout's whole sign-off run, the lanes by their Liberty views, and the
 constraints of each mode, at SS and at FF. The figures below are late arrivals in ps, from the
 cluster's clock pin and including the constraints' 5% late derate. Skew is the latest arrival
 less the earliest. Rows are in func unless another mode is named.
@@ -194,15 +197,15 @@ less the earliest. Rows are in func unless another mode is named.
 Registers                                    Clock      Count SS    SS    SS    SS    FF    FF    FF    FF
                                                               min   mean  max   skew  min   mean  max   skew
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
-nonzero stream, ``nz_*``                     core_clk   973   543.2 564.2 583.0 39.7  301.7 318.2 339.8 38.1
-x load, ``x_*``                              core_clk   270   553.7 575.0 584.9 31.2  309.3 331.2 339.0 29.7
-row sums, ``rs_*``                           core_clk   198   553.9 587.1 603.1 49.2  311.2 333.5 344.3 33.1
-all port registers above                     core_clk   1,439 543.2 569.4 603.1 59.8  301.7 322.8 344.3 42.6
-``scan_*``, ``mbist_en``, in shift           core_clk   33    539.6 564.5 574.0 34.3  309.2 317.8 324.9 15.7
-``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     559.9 563.7 567.5 7.6   309.9 313.7 317.5 7.6
-every register                               core_clk   6,023 532.7 570.3 605.8 73.2  299.4 323.8 349.0 49.6
-clock pins of the lanes                      core_clk   4     234.5 247.3 255.4 20.9  135.7 145.2 152.5 16.9
-clock pins of the top's memory macros        core_clk   3     546.4 555.4 566.5 20.1  299.0 316.1 324.8 25.8
+nonzero stream, ``nz_*``                     core_clk   973   520.4 541.9 556.6 36.1  284.6 302.6 321.5 36.9
+x load, ``x_*``                              core_clk   270   520.4 546.8 555.4 35.0  284.6 313.3 320.7 36.1
+row sums, ``rs_*``                           core_clk   198   520.4 545.2 556.7 36.3  284.6 305.1 312.3 27.7
+all port registers above                     core_clk   1,439 520.4 543.3 556.7 36.3  284.6 305.0 321.5 36.9
+``scan_*``, ``mbist_en``, in shift           core_clk   33    515.4 524.3 543.5 28.1  282.4 290.2 306.6 24.2
+``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     521.3 531.0 540.7 19.4  285.5 290.8 296.0 10.5
+every register                               core_clk   6,023 510.9 541.4 563.0 52.0  281.5 304.3 324.8 43.4
+clock pins of the lanes                      core_clk   4     212.5 233.5 249.8 37.3  120.3 135.4 148.4 28.2
+clock pins of the top's memory macros        core_clk   3     520.1 523.8 526.4 6.3   284.5 294.6 306.5 22.0
 AHB-Lite, ``ahb_*``                          fabric_clk 91    94.7  103.0 115.2 20.5  47.8  52.5  59.9  12.1
 ``scan_*[19]``, in shift                     fabric_clk 2     96.4  98.1  99.9  3.5   49.1  49.5  50.0  0.9
 every register                               fabric_clk 103   94.7  102.2 115.2 20.5  47.8  52.1  59.9  12.1
@@ -249,7 +252,7 @@ These lengths clear every pipeline and handshake that each reset must clear, as 
 plan ("Ogaki-SpMV cluster plan", section Minimum reset lengths). The testbench's reset run
 (``+test=reset``) applies each reset alone in mid-traffic and both together at these lengths,
 with an access and a beat in the first cycle after each reset ends, and passes on the current
-RTL in the whole sign-off run of ``make signoff`` on commit 46383fc. A core reset follows
+RTL in the whole sign-off run of ``make signoff`` on commit 8fe5e21. A core reset follows
 every memory BIST run before the next stream.
 
 Power
@@ -294,7 +297,7 @@ at least the specification's power for the drop analysis (2.6 mW per 64x256, 1.8
 Drop at the workload's power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Static drop from the whole sign-off runs of ``make signoff`` on commit 46383fc, at the power of
+Static drop from the whole sign-off runs of ``make signoff`` on commit 8fe5e21, at the power of
 the dense-band run (``+test=workload``), each level fed at the points that
 ``signoff/spmv_cluster.bumps.toml`` or the lane's M6 pins give. The 1.25 times figures are the
 same drop scaled, since static drop is linear in current. The lane's drop adds to the cluster's
@@ -303,10 +306,10 @@ within a lane, so the last column adds the two worst figures of each rail.
 ===== ====== ============== ===================================== ========= =====================
 Rail  Level  Drop           Worst location                        x 1.25    Lane and cluster, x 1.25
 ===== ====== ============== ===================================== ========= =====================
-VDD   lane   0.376%, 2.6 mV x buffer A's pins (44, 65)            0.470%    1.56% of 3%
-VSS   lane   0.373%, 2.6 mV x buffer A's pins (44, 65)            0.466%    1.69% of 3%
-VDD   top    0.875%, 6.1 mV row-pointer buffer (4, 300)           1.094%
-VSS   top    0.978%, 6.8 mV row-pointer buffer (4, 300)           1.222%
+VDD   lane   0.376%, 2.6 mV x buffer A's pins (44, 65)            0.470%    1.58% of 3%
+VSS   lane   0.404%, 2.8 mV standard cells at (25, 52)            0.505%    1.73% of 3%
+VDD   top    0.887%, 6.2 mV lane 1's supply pins (102, 238)       1.109%
+VSS   top    0.976%, 6.8 mV row-pointer buffer (4, 300)           1.220%
 ===== ====== ============== ===================================== ========= =====================
 
 Limits: 0.8% for the lane and 1.6% for the cluster at the workload's power, 3% for both together
@@ -316,12 +319,12 @@ corner, activity of the workload run):
 ========================================== ================== ===================
 Part                                       Lane (mW)          Cluster (mW)
 ========================================== ================== ===================
-standard cells                             6.30               5.84
+standard cells                             6.84               5.84
 ``fakeram7_64x256``, 2 in each lane        2 x (2.28 + 2.6)
 ``fakeregfile_128x64``, 3 in a lane, 1 top 3 x 4.44           4.43
 ``fakeram_256x64``, 2 in the top                              2 x (2.28 + 1.8)
-lanes, each at its own run's figure                           4 x 29.38
-total                                      29.38              135.98
+lanes, each at its own run's figure                           4 x 29.93
+total                                      29.93              138.15
 ========================================== ================== ===================
 
 A macro's figure is what its Liberty view gives at the workload's activity, plus the added

@@ -40,3 +40,4 @@ the first column.
    23_result_bypass.rst, both, "testbench, rebuild, clean make signoff", +53.9 (lane) / +51.3 (cluster), 0, +7.8 / +3.0 ps (FF), n/a, 0, "6,476 um2, 73.2%"
    24_drop_and_hold.rst, both, "grid and hold changes, sign-off runs, clean make signoff", +107.8 (lane) / +22.7 (cluster), 0, +11.8 / +14.4 ps (FF), "0; GRT-0116 at a cluster hold margin of 15 ps", 0, "6,536 um2, 73.3%"
    25_clock_structure.rst, both, "census, layout runs, clean make signoff", +157.0 (lane) / +23.2 (cluster), 0, +12.6 / +11.8 ps (FF), 0, 0, "5,978 um2, 72.6%"
+   26_clock_slew.rst, both, "clock slew ECO, clean make signoff (Release 1.3)", +157.0 (lane) / +30.0 (cluster), 0, +12.6 / +11.8 ps (FF), 0, 0, "5,975 um2, 72.6%"

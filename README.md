@@ -11,35 +11,29 @@ AHB-Lite register block and a memory BIST controller, 23 SRAM macros in all. The
 
 ## Status
 
-**Release 1.2 (commit 46383fc) is the signed-off state. The clock rework after it is built and
-signed off at the lane, and open at the cluster.**
+**Release 1.3 (commit 8fe5e21) is the signed-off state: SIGNOFF PASS at both levels from one
+`make signoff` on a clean checkout, with every project check passing.** Release 1.2 (commit
+46383fc) stays buildable and described in `runs/24_drop_and_hold.rst`.
 
-The clock rework removes most of the hold buffers that Release 1.2 carried
-(`runs/25_clock_structure.rst`). Each clock gate of the RTL is copied once for every group of its
-registers that lie together and placed among them, the lane's input registers take the clock
-25 ps early, the scan chains are stitched again along the built tree, the library's delay cells
-serve hold repair, and hold is repaired to zero slack in the flow and to 12 ps by an ECO on the
-routed database of each level, without padding the paths that already meet it. Clock paths are
-limited to 90 ps of transition in every mode, and `make clock-slew` checks every pin of both
-trees against it. The hold buffers fell from 3,426 to 376 in the lane and from 10,072 to 2,655
-at the top. The RTL and the testbench are unchanged since Release 1.2.
+Release 1.3 reworks the clock structure to remove most of the hold buffers that Release 1.2
+carried (`runs/25_clock_structure.rst`, `runs/26_clock_slew.rst`). Each clock gate of the RTL is
+copied once for every group of its registers that lie together and placed among them, the lane's
+input registers take the clock 25 ps early, the scan chains are stitched again along the built
+tree, the library's delay cells serve hold repair, and hold is repaired to zero slack in the flow
+and to 12 ps by an ECO on the routed database of each level, without padding the paths that
+already meet it. Clock paths are limited to 90 ps of transition in every mode; where a routed
+clock wire of the top has to run round a lane, the same ECO gives the net a second driver, and
+`make clock-slew` checks every clock pin of both levels against the limit. The hold buffers fell
+from 3,426 to 376 in the lane and from 10,072 to 2,656 at the top. The RTL and the testbench are
+unchanged since Release 1.2.
 
-One `make signoff` on a clean checkout of commit 1c1b701, brought to 31b787c before the
-cluster's sign-off run (a change of the top's shift constraints alone, which no layout step
-reads), gives SIGNOFF PASS for the lane. The cluster's whole run passes 29 checks and fails
-`record` alone: its cell area (5,978 against 6,536 um2) and wire length (2.7% less) moved more
-than 2% from the figures that Release 1.2 recorded. A record run on the same layouts renewed
-`runs/signoff.csv` after the whole run had compared, and no whole run of the cluster has read the
-renewed figures yet.
-
-Of the project's own checks, every one passes but `make clock-slew`, which finds 3 clock pins of
-the top at the end of long wires, two trunk buffer inputs and a clock gate copy's clock input, at
-up to 107.1 ps against the 90 ps limit at SS (93.2 ps at TT). That miss stands in
-`signoff/pending`. Two targets of the rework are also missed: the cluster's setup is +23.2 ps at
-SS against +50 ps, on an input path whose capture clock shares little with the reference
-register's, and the lane's standard cells draw 6.84 mW at the workload against 6.30 mW before,
-since the copied clock gates cost 0.4 mW of clock power. Each is described with its attempts in
-`runs/25_clock_structure.rst`.
+Open: two targets of the rework are missed, each after three attempts described in
+`runs/25_clock_structure.rst`. The cluster's setup is +30.0 ps at SS against the +50 ps aimed
+for, on an input path whose capture clock shares little with the reference register's; and the
+lane's standard cells draw 6.84 mW at the workload against 6.30 mW in Release 1.2, since the
+copied clock gates and the tree cost 0.5 mW of clock power. `runs/signoff.csv` holds the figures
+recorded on the layouts of 1c1b701; the whole runs of Release 1.3 compared within the record's
+tolerances (setup +23.2 to +30.0 ps) and did not record them again.
 
 Release 1.0 to 1.2 are described in `runs/22_release.rst`, `runs/23_result_bypass.rst` and
 `runs/24_drop_and_hold.rst`. All three RTL changes after the freeze have their reasons in `runs/`
@@ -54,10 +48,10 @@ the runs that check latency.
 
 | Target | Limit | Lane | Cluster | Source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +157.0 ps | +23.2 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0 | +157.0 ps | +30.0 ps (own paths, lanes by their views); +50 ps aimed for: missed | whole sign-off runs, every mode |
 | hold at FF | >= 0 | +12.6 ps | +11.8 ps | whole sign-off runs |
-| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +22.8 ps at SS, hold +11.8 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
-| clock transition on every clock pin | 90 ps in the constraints | 65.0 ps at SS | 107.1 ps at SS at 3 pins on long trunk wires: missed | `make clock-slew` |
+| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +25.6 ps at SS, hold +11.8 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
+| clock transition on every clock pin | 90 ps in the constraints | 65.0 ps at SS | 81.8 ps at SS | `make clock-slew`, every mode and corner |
 | uncertainty, port budgets | 40/10 ps; 560, 500, 1,000 ps | in the SDC, `sdc` check passes | same | whole sign-off runs |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off `electrical` |
 | throughput, dense-band workload | 4.0 nonzeros a cycle | | 4.0000 (stream 3.9485) | bench `+test=workload` |
@@ -70,23 +64,23 @@ the runs that check latency.
 | SLVT share of cells | at most 28% | 0.9% | 20.0% | `make cell-mix-final` |
 | DRC and LVS | clean | clean, passes | clean, LVS passes | whole sign-off runs |
 | outline | 12,500 to 12,600 um2; 79,900 to 80,100 um2 | 12,549 um2 | 80,000 um2 | sign-off `goals` |
-| cells | 25,000 and 13,000 estimated | 24,279 synthesized, 27,882 placed | 26,270 synthesized, 46,486 placed; 123,324 with the four lanes | synthesis, sign-off `size` and `placement` |
-| hold buffers | half of Release 1.2's | 376 (3,426 before) | 2,655 (10,072 before) | `make clock-census` |
-| standard-cell power at the workload | no more than Release 1.2's | 6.84 mW, clock 1.91 mW: missed (6.30 mW before) | 5.82 mW, clock 1.75 mW (5.85 mW before) | sign-off `power` |
+| cells | 25,000 and 13,000 estimated | 24,279 synthesized, 27,882 placed | 26,270 synthesized, 46,449 placed; 123,324 with the four lanes | synthesis, sign-off `size` and `placement` |
+| hold buffers | half of Release 1.2's | 376 (3,426 before) | 2,656 (10,072 before) | `make clock-census` |
+| standard-cell power at the workload | no more than Release 1.2's | 6.84 mW, clock 1.91 mW: missed (6.30 mW before) | 5.838 mW, clock 1.77 mW (5.845 mW before) | sign-off `power` |
 
 In the cells row, 123,324 is the sign-off command's count of logic cells over all levels. The
 placed instances of the cluster with its four lanes, tap cells and hold buffers included, are
-46,486 + 4 x 27,882 = 158,014 in this build (53,104 + 4 x 30,708 = 175,936 in Release 1.2),
+46,449 + 4 x 27,882 = 157,977 in Release 1.3 (53,104 + 4 x 30,708 = 175,936 in Release 1.2),
 against the specification's estimate of about 113,000. The drop figures rest on the
 specification's macro power and on typical-only SRAM views, so they are estimates. Drop maps of
-the cluster of Release 1.2 (worst drop red at the 1.6% share):
+the cluster of Release 1.3 (worst drop red at the 1.6% share):
 <img src="doc/images/spmv_cluster_drop_VSS.png" alt="VSS drop map of the cluster" width="100">
 <img src="doc/images/spmv_cluster_drop_VDD.png" alt="VDD drop map of the cluster" width="100">
 
 The hand-off views, the drop results and what integration needs are in `doc/integration.rst`.
-`make handoff` passes on this build (14 files a level, the cluster's manifest recording its run's
-verdict) and `make port-model` reads every port of the cluster's views within 1.3 ps of flat
-timing; the notes' drop and power tables are still those of Release 1.2.
+`make handoff` passes on the build of Release 1.3 (14 files a level, both manifests recording
+SIGNOFF PASS) and `make port-model` reads every port of the cluster's views within 1.3 ps of flat
+timing.
 
 ## Building and testing
 
