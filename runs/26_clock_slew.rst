@@ -93,8 +93,10 @@ checks, ``record`` among them against the figures that ``runs/signoff.csv`` hold
 wire length by 0.05% and 0.14%). ``make clock-slew`` passes at both levels in every mode and at
 every corner, and ``make handoff`` (14 files a level, both manifests PASS), ``make port-model``
 (every port within 1.3 ps of flat timing), ``make clock-report``, ``make pin-table`` and ``make
-drop-map`` ran on the same build afterwards. ``make test`` passed 9 of 9 steps in 1,226 s on a
-clean clone of 8fe5e21 with an empty HOME, while the sign-off runs shared the machine.
+drop-map`` ran on the same build afterwards. ``signoff run --release`` on the same layouts, each
+level in a folder of its own, gives SIGNOFF PASS at both levels again (lane 29 checks, cluster
+30, 20:58 to 22:38 UTC). ``make test`` passed 9 of 9 steps in 1,226 s on a clean clone of 8fe5e21
+with an empty HOME, and in 1,261 s on 8bf691e, each while sign-off runs shared the machine.
 
 ============================================== ================ ================ ================
 Figure                                         Release 1.2      1c1b701 build    Release 1.3

@@ -12,7 +12,8 @@ AHB-Lite register block and a memory BIST controller, 23 SRAM macros in all. The
 ## Status
 
 **Release 1.3 (commit 8fe5e21) is the signed-off state: SIGNOFF PASS at both levels from one
-`make signoff` on a clean checkout, with every project check passing.** Release 1.2 (commit
+`make signoff` on a clean checkout, with every project check passing, and SIGNOFF PASS again
+with `signoff run --release` on the same layouts.** Release 1.2 (commit
 46383fc) stays buildable and described in `runs/24_drop_and_hold.rst`.
 
 Release 1.3 reworks the clock structure to remove most of the hold buffers that Release 1.2
