@@ -149,9 +149,9 @@ LANE_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(LANE_PLACED_NETLIST)
 CLUSTER_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(CLUSTER_PLACED_NETLIST),$(CLUSTER_RESULTS)/6_final.v)
 CHECK_NETLISTS = $(if $(filter placed,$(CHECK_STAGE)),placed-netlists)
 
-.PHONY: checks placed-netlists lane-latency scan-shift fourstate bist-netlist flat-timing clock-slew clock-census
+.PHONY: checks placed-netlists lane-latency scan-shift fourstate bist-netlist flat-timing clock-slew clock-census clock-power
 
-checks: lane-latency scan-shift fourstate bist-netlist flat-timing clock-slew clock-census
+checks: lane-latency scan-shift fourstate bist-netlist flat-timing clock-slew clock-census clock-power
 
 # row latency of one lane from its RTL against the plan's budget
 lane-latency:
@@ -373,6 +373,18 @@ clock-census:
 	  --libs 'spmv_cluster=$(LANE_VIEWS)/spmv_lane_{corner}.lib' \
 	  --sdc '$(CLOCK_CENSUS_SDC)/{level}.{mode}.sdc' --spef '$(SIGNOFF_DIR)/{level}/parasitics/{tag}.spef' \
 	  --power '$(SIGNOFF_DIR)/{level}/power' --paths 200
+
+# clock network power of each level at the workload, by part and by clock gate, from the sign-off runs'
+# power, activity and typical parasitics. The cluster counts its own tree only, with the lanes as sinks
+CLOCK_POWER_DIR ?= $(CHECKS_DIR)/clock_power
+.PHONY: clock-power
+clock-power:
+	python3 scripts/clock_power.py --timing '$(CHECK_TIMING)' --work $(CLOCK_POWER_DIR) \
+	  --level spmv_lane=$(LANE_RESULTS) --level spmv_cluster=$(CLUSTER_RESULTS) \
+	  --clocks spmv_lane=core_clk --clocks 'spmv_cluster=core_clk fabric_clk' \
+	  --lefs 'spmv_lane=$(LANE_MACRO_LEFS)' --lefs 'spmv_cluster=$(CLUSTER_MACRO_LEFS)' \
+	  --libs 'spmv_cluster=$(LANE_VIEWS)/spmv_lane_typical.lib' --spef '$(SIGNOFF_DIR)/{level}/parasitics/TT.spef' \
+	  --power '$(SIGNOFF_DIR)/{level}/power' --activity '$(SIGNOFF_DIR)/{level}/activity/activity.tcl'
 
 # the cluster's ports timed by its handed-off Liberty against flat timing of the cluster with its lanes,
 # both on the sign-off runs' parasitics: setup at SS, hold at FF, by port group
