@@ -55,13 +55,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/cts.tcl
 # clock tree cells
 export CLOCK_BUFFERS = $(foreach size,4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_R)
-export CTS_ARGS = $(CTS_TOOL_ARGS) -buf_list {$(CLOCK_BUFFERS)}
-# a clock gate is copied for each group of at most 48 of its registers within 60 um of half-perimeter;
-# the top's input registers keep the tree's mean, since their leaves also clock the ends of input
-# paths through logic (runs/25_clock_structure.rst)
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)}
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+# the distributor's and collector's words spread along the west and east columns, where one gate's
+# branch left leaves at 119 ps, so a gate is copied for each group of at most 48 of its registers
+# within 60 um of half-perimeter (runs/27_clock_depth.rst)
 export CLOCK_GATE_SINKS = 48
 export CLOCK_GATE_SPAN = 60
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+# the lanes' clock pins on a spine of BUFx16f drivers and BUFx12f taps, each tap 1 um above its lane
+export CLOCK_SPINE_BLOCK = spmv_lane
+export CLOCK_SPINE_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_R
+export CLOCK_SPINE_OFFSET = 1.0
 # hold: each repair brings paths to zero slack and pads none beyond, and the ECO on the routed
 # database brings every path under the target up to it by adding the target to the constraints'
 # hold uncertainty of 10 ps

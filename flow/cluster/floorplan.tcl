@@ -124,8 +124,14 @@ set_io_pin_constraint -pin_names [port_names rs_*] -region [format "right:%.2f-%
 set_io_pin_constraint -pin_names [port_names rs_data*] -group -order
 set_io_pin_constraint -pin_names [concat [port_names ahb_*] [port_names fabric_*]] \
   -region [format "top:%.2f-%.2f" 2.0 [expr {$die_width / 2}]]
-set_io_pin_constraint -pin_names [concat [port_names core_*] [port_names scan_*] [port_names mbist_*]] \
+set_io_pin_constraint -pin_names [concat [port_names core_rst_n] [port_names scan_*] [port_names mbist_*]] \
   -region [format "top:%.2f-%.2f" [expr {$die_width / 2}] [expr {$die_width - 2.0}]]
+
+# the core clock enters above the line of the lanes' clock pins, which its spine follows down
+set lane_clock [[lindex $lanes 0] findITerm core_clk]
+set lane_clock_box [[lindex [[$lane_clock getMTerm] getMPins] 0] getBBox]
+set spine_x [expr {$lane_x + ([$lane_clock_box xMin] + [$lane_clock_box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set_io_pin_constraint -pin_names core_clk -region [format "top:%.2f-%.2f" [expr {$spine_x - 3.0}] [expr {$spine_x + 3.0}]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
 # until the cluster's tree exists, the lanes' clock pins are timed early by the delay of the lanes'

@@ -4,24 +4,11 @@ unset_clock_latency [all_registers -clock_pins]
 # clock wires priced as routed on M5 rather than the platform's average
 set_wire_rc -clock -layer M5
 
-# registers that take the data inputs through no more than a buffer or two take the clock early:
-# such an input may arrive at the mean clock arrival with no delay, so hold there needs padding at
-# the pin, while the path into the register is short and has the setup to spare
-if {[info exists ::env(CLOCK_EARLY_INPUTS)]} {
-  set early_inputs [get_ports -filter "direction == input" $::env(CLOCK_EARLY_INPUTS)]
-  set early_pins {}
-  foreach pin [get_fanout -from $early_inputs -endpoints_only -levels 2] {
-    if {[get_property $pin name] eq "D"} {
-      lappend early_pins [get_pins -of_objects [$pin instance] -filter "name == CLK"]
-    }
-  }
-  utl::info FLW 910 "[llength $early_pins] registers behind [llength $early_inputs] inputs take the clock $::env(CLOCK_EARLY_PS) ps early"
-  set_clock_latency -$::env(CLOCK_EARLY_PS) $early_pins
-}
-
-# a clock gate serves a datapath word whose bits are spread over the block, so each gate is copied
-# once for every group of its registers that lie together, and each copy placed among its group;
-# neighbours on different gates then share the tree down to the copies
+# a clock gate drives only the first buffers of its branch, so it takes the smallest gate. Where
+# CLOCK_GATE_SPAN is set, a gate whose registers spread wider than one branch reaches is copied once
+# for each group of its registers that lie together, and each copy stands at the centre of its
+# group; elsewhere the gate stands at the centre of all its registers, since a copy's clock input
+# toggles every cycle whatever its enable
 proc clock_gate_groups {sinks most span} {
   set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
   set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
@@ -48,14 +35,17 @@ foreach gate [$block getInsts] {
     continue
   }
   incr gate_count
+  $gate swapMaster $gate_master
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$gated getITerms] {expr {[$iterm getInst] eq $gate ? [continue] : $iterm}}]
-  set groups [clock_gate_groups $sinks $::env(CLOCK_GATE_SINKS) [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]]
+  set groups [list $sinks]
+  if {[info exists ::env(CLOCK_GATE_SPAN)]} {
+    set groups [clock_gate_groups $sinks $::env(CLOCK_GATE_SINKS) [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]]
+  }
   set index 0
   foreach group $groups {
     if {$index == 0} {
       set copy $gate
-      $gate swapMaster $gate_master
     } else {
       set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
       foreach pin {CLK ENA SE} {
@@ -77,3 +67,69 @@ foreach gate [$block getInsts] {
   }
 }
 utl::info FLW 911 "$gate_count clock gates, $copy_count copies placed among their registers"
+
+# the partitions get the clock from a spine: a tap buffer beside each one's clock pin, the taps paired
+# from the south with a driver beside each pair's southern tap, and both drivers on a root beside the
+# second tap, so that every wire of the spine spans one partition step and the pins see the clock
+# within the delay of one such wire; the tree builder then balances the level's own registers
+# against the spine
+if {[info exists ::env(CLOCK_SPINE_BLOCK)]} {
+  set offset [expr {round($::env(CLOCK_SPINE_OFFSET) * $dbu)}]
+  proc spine_buffer {block master name input output x y} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$input ne "NULL"} {
+      [$buffer findITerm A] connect $input
+    }
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+  }
+  foreach clock [all_clocks] {
+    set clock_net [[$block findBTerm [get_name [get_property $clock sources]]] getNet]
+    set pins [lmap iterm [$clock_net getITerms] {
+      expr {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_SPINE_BLOCK) ? $iterm : [continue]}
+    }]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    if {[llength $pins] != 4} {
+      utl::error FLW 915 "[$clock_net getName]: the spine is laid out for four partitions, found [llength $pins]"
+    }
+    set spine_net [odb::dbNet_create $block "[$clock_net getName]_spine"]
+    set taps {}
+    foreach iterm $pins {
+      set partition [$iterm getInst]
+      set name "[$clock_net getName]_tap_[$partition getName]"
+      set tap_net [odb::dbNet_create $block $name]
+      $iterm disconnect
+      $iterm connect $tap_net
+      lassign [$iterm getAvgXY] found x y
+      lappend taps [spine_buffer $block $::env(CLOCK_TAP_CELL) $name NULL $tap_net $x [expr {[[$partition getBBox] yMax] + $offset}]]
+    }
+    set taps [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $taps]
+    set buffers $taps
+    foreach {south north} $taps {
+      set name "[$clock_net getName]_spine_[$south getName]"
+      set pair_net [odb::dbNet_create $block $name]
+      lassign [$south getLocation] x y
+      lappend buffers [spine_buffer $block $::env(CLOCK_SPINE_CELL) $name $spine_net $pair_net \
+        [expr {$x + [[$south getMaster] getWidth] + $offset}] $y]
+      [$south findITerm A] connect $pair_net
+      [$north findITerm A] connect $pair_net
+    }
+    set second [lindex $taps 1]
+    lassign [$second getLocation] x y
+    lappend buffers [spine_buffer $block $::env(CLOCK_SPINE_CELL) "[$clock_net getName]_spine_root" $clock_net $spine_net \
+      [expr {$x + [[$second getMaster] getWidth] + $offset}] $y]
+
+    # legal sites first, then fixed, so that neither the tree builder nor the repairs move or size them
+    detailed_placement
+    foreach buffer $buffers {
+      $buffer setPlacementStatus FIRM
+      $buffer setDoNotTouch 1
+      [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    }
+    utl::info FLW 914 "[$clock_net getName]: [llength $taps] partitions on a spine of [llength $buffers] buffers"
+  }
+}

@@ -60,27 +60,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/cts.tcl
 # clock tree cells
 export CLOCK_BUFFERS = $(foreach size,4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_R)
-export CTS_ARGS = $(CTS_TOOL_ARGS) -buf_list {$(CLOCK_BUFFERS)}
-# registers that take these inputs through a buffer or two take the clock 25 ps early
-export CLOCK_EARLY_INPUTS = nz_* x_* bist_*
-export CLOCK_EARLY_PS = 25
-# a clock gate is copied for each group of at most 48 of its registers within 60 um of half-perimeter
-export CLOCK_GATE_SINKS = 48
-export CLOCK_GATE_SPAN = 60
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)}
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 # hold: each repair brings paths to zero slack and pads none beyond, and the ECO on the routed
 # database brings every path under the target up to it by adding the target to the constraints'
 # hold uncertainty of 10 ps
 export HOLD_SLACK_MARGIN = -0.01
 export HOLD_UNCERTAINTY = 10
-export ECO_HOLD_TARGET = 12
+# the lane's ECO aims at 18 ps: its input registers now take the clock at the tree's mean, and at FF
+# sign-off read their port paths 6.5 ps under the flow, whose register for the mean arrival differs
+export ECO_HOLD_TARGET = 18
 # the ECO gives a clock net a second driver where a sink's transition at SS on the routed parasitics
 # passes 80 ps, 10 ps under the constraints' clock-path limit: sign-off's extraction read clock pins
 # up to 8.2 ps slower than the flow's (runs/26_clock_slew.rst)
 export CLOCK_SLEW_AIM = 80
-# setup repair aims 80 ps above zero: without an aim the repair after global routing left the worst
-# path at 28 ps, where sign-off read 77 ps against 108 ps before (runs/25_clock_structure.rst)
-export SETUP_SLACK_MARGIN = 80
+# setup repair aims at the lane's margin of 100 ps: without an aim the repair after global routing
+# left the worst path at 68 ps in the flow (runs/27_clock_depth.rst)
+export SETUP_SLACK_MARGIN = 100
 
 # routing: signals on M2 to M6, supply pins on M6
 export MIN_ROUTING_LAYER = M2

@@ -165,7 +165,7 @@ set west_value [port_names nz_value*]
 set west_record [lmap name [port_names nz_*] {expr {$name in $west_value ? [continue] : $name}}]
 set west_x [port_names x_wr_*]
 set north_gather [port_names x_rd_*]
-set north_control [concat [port_names core_clk] [port_names rst_n]]
+set north_control [port_names rst_n]
 set north_test [concat [port_names bist_*] [port_names scan_*]]
 set east_sums [port_names sum_*]
 
@@ -175,7 +175,8 @@ set_io_pin_constraint -pin_names $west_value -group -order
 set_io_pin_constraint -pin_names $west_record -region "left:2.00-22.00"
 set_io_pin_constraint -pin_names $west_x -region [format "left:22.00-%.2f" $value_bottom]
 set_io_pin_constraint -pin_names [port_names x_wr_data*] -group -order
-set_io_pin_constraint -pin_names $north_gather -region [format "top:%.2f-%.2f" $gather_x0 $gather_x1]
+# the clock enters between the x buffers, the nearest the north edge has to the registers' centre
+set_io_pin_constraint -pin_names [concat $north_gather [port_names core_clk]] -region [format "top:%.2f-%.2f" $gather_x0 $gather_x1]
 set_io_pin_constraint -pin_names [concat $north_control $north_test] \
   -region [format "top:%.2f-%.2f" [expr {[lindex $plan 3 1] + $xbuf_width + $halo}] [expr {$width - 2.0}]]
 set_io_pin_constraint -pin_names $east_sums -region [format "right:%.2f-%.2f" [expr {$fifo_height + $halo + 2.0}] [expr {$height - 2.0}]]
