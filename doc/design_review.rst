@@ -366,3 +366,74 @@ alone, checked the revised sections against the floorplan, the port budgets and 
      - minor
      - Text corrected.
      - plan
+
+Review of the clock tree depth
+------------------------------
+
+The clock section was rewritten after Release 1.3 for a shallower lane tree, a spine to the lanes'
+clock pins and setup aims set from the margins. One reviewer, who worked from the requirements and
+the plan alone, checked it against the floorplan, the budgets and the modes. After the review the
+top kept its copies of clock gates, since a layout without them left leaves of the distributor's
+words at 119 ps (row 33 and ``runs/27_clock_depth.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The insertion targets were copied from the stock trees, not derived. By the plan's own
+       figures the top's registers stand at the lanes' pins plus the lanes' insertion, about
+       280 plus 265 ps, which is over the top's target of 515 ps.
+     - moderate
+     - The section now derives both figures from the structure and gives the lanes' pins their own
+       row. The targets stay those of the stock trees, and the plan says what the top's target
+       needs of the spine.
+     - ``make clock-report`` and the clock census at SS on the final layouts
+   * - 31
+     - A spread of 100 ps does not keep every register on a port path within 62.5 ps of the mean
+       when the mean lies near one end of the range, as with 95% of the registers within 10 ps
+       and a few late ones.
+     - moderate
+     - The target is set on the registers on port paths directly, within 62.5 ps of their level's
+       mean.
+     - sign-off's skew check at the port registers; ``make clock-report``
+   * - 32
+     - The routed ECO's second driver stands beside the first, so the wire to the far sinks keeps
+       its length, and a second round beside the same spot gains little.
+     - moderate
+     - None in this release. A net still over the aim after two rounds is left to ``make
+       clock-slew``, which fails ``make signoff`` if a pin passes the limit of 90 ps.
+     - ``make clock-slew``; the ECO log
+   * - 33
+     - An ``ICGx1`` driving eight buffer pins and 60 um of wire would exceed the slew aim, and the
+       ECO copies only buffers.
+     - minor
+     - The builder places the first buffer of a gate's branch beside the gate, and the slew at
+       every pin behind a gate is read at every corner.
+     - ``make clock-slew``
+   * - 34
+     - A pair driver stands beside its near tap, so the far tap lags by a whole lane step of wire
+       and its slower input edge, 20 to 30 ps by the plan's wire figures, against the target of
+       21 ps.
+     - minor
+     - The text gives the spread as one lane-step wire and its edge, and the target stays that of
+       the stock tree.
+     - ``make clock-report`` at SS and FF
+   * - 35
+     - The limit of 90 ps at SS was scaled from sign-off's 60 ps at TT by a factor of 1.47 to
+       1.60, so a register clock pin at 89 ps at SS may read just over 60 ps at TT.
+     - minor
+     - Sign-off's own clock check reads the register clock pins at TT, and ``make clock-slew``
+       reads every pin at SS, TT and FF.
+     - ``clocks`` items of both whole runs; ``make clock-slew``
+   * - 36
+     - The floorplan section still put the lane's clock pin toward the east of the north edge and
+       the top's in the east half, against the clock section.
+     - minor
+     - Text corrected.
+     - plan; the floorplan check of pin sides

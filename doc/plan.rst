@@ -386,56 +386,94 @@ as the top's test ports do.
 Clock tree
 ----------
 
-``core_clk`` enters the top in the east half of the north edge, and ``fabric_clk`` in its west
-half beside the AHB-Lite pins. Each level builds its own ``core_clk``
-tree. The lane's tree starts at its clock pin on the north edge, 118.8 um from its west edge, and
-its insertion delay is carried in the lane's timing views. The four lane clock pins therefore lie
-on one vertical line at x = 149.9 um, lane 0's under the north band and the others in the channels
-above their lanes, and the top's tree reaches them early enough that the lanes' registers, behind
-their own trees, line up with the top's.
-``fabric_clk`` serves only the register block in the north band. The port budgets count from
-the clock's arrival at the registers, so timing is repaired once more after the tree is built and
-the constraints are read again.
+``core_clk`` enters the top at the middle of the north edge, above the line of the lanes' clock
+pins, and ``fabric_clk`` in the west half of that edge beside the AHB-Lite pins. Each level builds
+its own ``core_clk`` tree, and the lane's insertion delay is carried in its timing views.
+``fabric_clk`` serves only the register block in the north band. The port budgets count from the
+clock's arrival at the registers, so timing is repaired once more after the tree is built and the
+constraints are read again.
 
-The tree is built from buffers alone, ``BUFx4f`` to ``BUFx24`` in RVT, with the clock gates of
-the RTL as the only other cells. Delay cells and inverters are kept out of it, so that every
+The trees are built from buffers alone, ``BUFx4f`` to ``BUFx24`` in RVT, with the clock gates of
+the RTL as the only other cells. Delay cells and inverters are kept out of them, so that every
 level has the same kind of edge and the tree's delay scales alike at each corner. The builder
 groups the registers into leaf clusters under their drivers and sizes the leaves for a slew of
-69 ps at the registers at SS, under four fifths of the transition limit below, which is about
-46 ps at TT against sign-off's 60 ps. Clock wires are estimated on M5, whose 19 ohm/um the
-routed clock nets come close to, instead of the platform's average of 51 ohm/um, and the upper
-half of the tree's levels gets the builder's non-default rule of double spacing.
+69 ps at the registers at SS, under four fifths of the transition limit below. Clock wires are
+estimated on M5, whose 19 ohm/um the routed clock nets come close to, instead of the platform's
+average of 51 ohm/um, and the upper half of the tree's levels gets the builder's non-default rule
+of double spacing. At these values a wire of 100 um adds about 10 ps of its own delay to a
+buffer's, and one buffer stage with its wire takes 35 to 60 ps at SS.
 
-Clock gates
-~~~~~~~~~~~
+Lane tree
+~~~~~~~~~
 
-A clock gate of the RTL serves one datapath word, and the bits of a word are spread across the
-block. In the first layouts each gate stood 35 to 67 um from the centre of its registers, which
-spanned 80 to 128 um (half the perimeter of their bounding box), so neighbouring registers of
-different words hung on gates whose paths parted at the root. Before the tree is built, each gate
-is therefore copied once for every group of its registers that lie together, and each copy is
-placed at the centre of its group. A group is found by halving the register set across its
-longer side until it holds at most 48 registers in a box of at most 60 um half-perimeter, which
-is the reach of one branch below the tree's second level. The copies are ``ICGx4``. Each copy is
-a sink of the tree above it and the root of its group below, and the tree builder buffers below a
-copy where its group needs it. The lane's 40 gates become 171 and the top's 74 become 181.
+The lane clocks 4,998 registers and 8 macro clock pins, 1,915 registers directly and 3,083 through
+the 40 clock gates of the RTL. The registers' centre lies at (83, 38) um in the lane of 141.7 by
+88.6 um. Pins cannot stand on the north edge above the x buffers, so the clock pin stands between
+them in the gather column, at about x = 69 um and 50 um from that centre.
 
-Registers at the data inputs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The levels follow from the sinks and the distances. A leaf drives at most 32 registers within
+about 20 um at the slew aim, so the 5,006 sinks take about 200 leaves. One stage of ``BUFx16f``
+reaches about 60 um across the lane. The tree is therefore a root at the lane's centre, five
+branch buffers over the lane, then a clock gate or a branch buffer, one more buffer and the leaf,
+five cells from the pin to a gated register. At 40 to 60 ps a stage that puts the registers at
+about 265 ps at SS. The ungated registers are balanced to the gated ones.
 
-A data input may arrive with no delay after the mean clock arrival at the registers, since the
-budgets give it a minimum delay of zero. A register that takes such an input through no more
-than two buffers then needs, at the fast corner, the hold time (6 to 8 ps), the 10 ps
-uncertainty and the 5% OCV spread of its own clock path against the reference register's
-(about 15 ps at 150 ps of insertion), before the margin that routing takes. In the first
-layouts each such input got three or four hold buffers. These registers are clocked 25 ps ahead
-of the tree's mean at the slow corner, which is 12 to 13 ps at the fast one. The offset is kept
-well within the rule that registers on port paths stand within 5% of the period (62.5 ps) of the
-mean, and the paths into these registers, at most two buffers long, lose 25 ps of 710 ps. The
-lane's 353 such registers behind ``nz_*``, ``x_*`` and ``bist_*`` are built so. The top's input
-registers keep the tree's mean: registers that share their leaves come early with them, and at
-the top these include the ends of input paths through logic, such as ``x_valid`` to ``x_ready``
-(613 ps after a 560 ps budget), which missed setup by 17.6 ps in a layout built with the offset.
+Each clock gate stands at the centre of its registers and drives only the first buffers of its
+branch, which the builder places beside it, so it is the smallest gate, ``ICGx1``. The lane's gates
+are not copied. At the workload the enables of the gather's two gates and the ingress's gate are
+on 98% of the cycles, so gating them saves nothing, and the other 37 are on at most 16% of the
+cycles and their trees draw at most 20 uW each. A copy's clock input toggles every cycle whatever
+its enable, about 1 uW for a disabled copy with its first buffer, and each copy adds a level
+(``runs/27_clock_depth.rst``). The top's gates are copied, as described below.
+
+The register clock pins draw about 2.3 mW at the workload whether the leaves aim at 37.5 ps or at
+69 ps, so the aim is set by the transition limit, and the looser aim needs fewer leaf buffers.
+
+All registers, those behind the data inputs included, take the clock at the tree's mean. Giving
+the input registers the clock 25 ps early made the builder delay every other register instead,
+about 50 ps more insertion and a quarter more buffers for one fewer hold buffer on each such
+input. Hold repair buffers those inputs instead, at about 0.02 mW in all.
+
+Top tree and spine
+~~~~~~~~~~~~~~~~~~
+
+The lanes' clock pins lie on one vertical line at x = 100 um, one lane step of 97.2 um apart,
+lane 0's under the north band and the others in the channels above their lanes. Before the tree is
+built, each pin gets a ``BUFx12f`` tap 1 um above it, which drives that pin alone. The taps are
+paired from the south (lanes 3 and 2, lanes 1 and 0), each pair is driven by a ``BUFx16f`` beside
+its southern tap, and both pair drivers by a ``BUFx16f`` root beside lane 2's tap in the channel
+between lanes 1 and 2. The root's two wires span one lane step each, and each pair driver reaches
+its near tap over 1 um and its far tap over one lane step, so the far taps lag the near ones by one
+such wire and its slower edge, 15 to 25 ps at SS. A tap is needed because a lane's pin
+carries the lane's own wire to its root: driven over one lane step without a tap, it reached
+120 ps of slew at the far pins. The spine's cells and nets are fixed before the tree, so that
+neither the builder nor the repairs change them.
+
+The distributor's and the collector's words spread along the west and east columns, up to 300 um,
+and a single gate's branch over such a word left its leaves at 119 ps of slew. At the top, each
+gate is therefore copied once for every group of its registers that lie together, at most 48 in a
+box of at most 60 um half-perimeter, the reach of one branch below the tree's second level, and
+each copy stands at the centre of its group.
+
+The builder then builds the rest of the tree from the port, with the root's input as one sink,
+behind which lie the spine and the lanes' own insertion. It balances the top's registers against
+the lanes' registers. The port's net reaches the spine's root in the channel between lanes 1 and
+2, 213 um below the port, in three stages, about 140 ps at SS, and the spine adds three more, so
+the lanes' pins see the clock at about 270 to 290 ps and their registers at about 270 ps after
+that. The top's own tree reaches its farthest registers, in the north-west corner of the north
+band, in 10 to 12 levels, about 520 ps. The two sides therefore meet near 520 to 540 ps, and the
+top's registers come under the stock tree's 515 ps only if the lanes' insertion stays under about
+250 ps.
+
+Setup aims
+~~~~~~~~~~
+
+The repair after the tree and after global routing aims at a setup slack above zero. The lane
+aims at 100 ps, the margin that its release takes at sign-off, where the flow's report and
+sign-off read within about 10 ps of each other. Without an aim the lane came out at +68 ps in the
+flow, and aims of 40 to 100 ps gave +128 to +151 ps at no measurable cost in power. The top aims
+at 20 ps: without it, hold buffers at shared endpoints left the worst path at -2.3 ps, and an aim
+of 50 ps strung slew buffers along a long net.
 
 Transition limit
 ~~~~~~~~~~~~~~~~
@@ -474,10 +512,12 @@ under the target up to it on the routed parasitics, which read within 0.2 ps of 
 hold narrowly, at each of its three repairs, and more than half of the hold buffers of the first
 layouts stood on paths that met hold at sign-off without them. Flat timing reads the lane's own
 paths within 0.01 ps of the lane alone, since the lane's clock pin delays launch and capture
-alike, so the lane needs no margin for its place in the cluster. The target is a hold slack of
-12 ps at both levels, the 10 ps uncertainty included, which leaves 2 ps for the rerouting of the
-ECO's own nets (it moved the top's worst path by 1.3 ps) and the difference to sign-off's
-extraction.
+alike, so the lane needs no margin for its place in the cluster. The top's target is a hold slack of
+12 ps, the 10 ps uncertainty included, which leaves 2 ps for the rerouting of the ECO's own nets
+(it moved the top's worst path by 1.3 ps) and the difference to sign-off's extraction. The lane's
+is 18 ps. Its input registers take the clock at the tree's mean, and the register that stands for
+the mean arrival in the port budgets is not the same in the flow and at sign-off, which read the
+input paths 6.5 ps under the flow at FF.
 
 Scan order
 ~~~~~~~~~~
@@ -498,16 +538,19 @@ Targets
 =========================================== ============= =============
 Figure at SS                                Lane          Top
 =========================================== ============= =============
-mean insertion delay at the registers       at most 350   at most 600
-spread of the registers' arrivals           at most 100   at most 100
+mean insertion delay at the registers       under 274     under 515
+registers on port paths, from the mean      within 62.5   within 62.5
+arrival at the lanes' clock pins                          about 280
+spread of the lanes' clock pins                           at most 21
 clock transition anywhere on the tree       at most 90    at most 90
 =========================================== ============= =============
 
-The lane's tree has five to seven levels of buffers and gates at 40 to 50 ps each. The top's
-registers stand behind the lanes' pins by the lanes' own insertion, about 230 plus 340 ps. The
-spread includes the lane's 25 ps offset of the input registers, and 100 ps keeps the registers on
-port paths, which lie between the earliest and the latest, within about 50 ps of the mean, inside
-the rule of 62.5 ps.
+The insertion targets and the pins' spread are those of the stock trees of Release 1.2, which the
+designed trees must match or beat. The lane's tree has five cells from the pin to a gated register
+at 40 to 60 ps each, about 265 ps. The top's registers stand behind the lanes' pins by the lanes'
+own insertion, as derived above, and the spine puts the lanes' pins within one lane-step wire of
+each other. Registers on port paths must stand within 5% of the period of their level's mean, so
+that the port budgets, which count from the mean, hold for each of them.
 
 Clock gating and scan
 ---------------------
@@ -573,8 +616,8 @@ the table gives the range.
 
 Data flows from west to east. The record pins (86) and the x write pins (264) are on the west
 edge, and the sum pins (73) on the east edge above the partial-sum buffer. The x read pins sit
-on the north edge over the gather, and the clock, reset, BIST and scan pins on the north edge
-toward the east, 33 north pins in all. At four M4 tracks a pin, 0.192 um, the 350 west pins need
+on the north edge over the gather column together with the clock pin, and the reset, BIST and
+scan pins on the north edge toward the east, 33 north pins in all. At four M4 tracks a pin, 0.192 um, the 350 west pins need
 67 um of the edge.
 
 Every macro has its pins on one edge, the west edge in its unflipped orientation, and a halo of
@@ -612,8 +655,9 @@ row-sum pins with their pins facing west.
 Nonzero pins of slot k (its 128 data bits and ``nz_keep[k]``) lie on the west edge level with
 the upper part of lane k, x pins at the middle of the west edge with ``nz_kind``, ``nz_valid``
 and ``nz_ready`` just below, and row-sum pins at the middle of the east edge. The AHB-Lite pins,
-``fabric_clk`` and ``fabric_rst_n`` take the west half of the north edge, and ``core_clk``,
-``core_rst_n`` and the scan and BIST pins its east half. The pin placer may use M4 and M6 on the
+``fabric_clk`` and ``fabric_rst_n`` take the west half of the north edge, and ``core_rst_n``
+and the scan and BIST pins its east half. ``core_clk`` stands at the middle of the north edge,
+above the line of the lanes' clock pins. The pin placer may use M4 and M6 on the
 west and east edges and M5 and M7 on the north edge; as routed, every pin is on M4 on the west and
 east edges and on M5 on the north edge. The die is a multiple of
 50 um on each side, so that tiled clusters stay on the bump grid:
