@@ -10,10 +10,6 @@ export OPENROAD_EXE := /usr/local/bin/$(LAYPNR)
 
 TOOL_THREADS ?= 8
 
-# the tree builder builds the clock latency that the clock tree hook sets on register clock pins as
-# skew; without it those pins would be timed as ideal clocks
-export CTS_TOOL_ARGS := -latency_as_skew
-
 # slow-corner cell libraries in the three threshold flavours, memory macros last
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SS_CELL_LIBS := $(foreach vt,LVT RVT SLVT, \
