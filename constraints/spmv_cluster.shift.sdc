@@ -17,10 +17,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# shift mode: scan enable on. At the top scan_en reaches the registers of both clock domains, and
-# every crossing is bounded to one core period, which the shift mode's 3 ns input budget cannot
-# meet; the lane's shift mode times its own scan_en network as a port
-set_case_analysis 1 [get_ports scan_en]
 # shift mode: scan mode on
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -85,13 +81,22 @@ set_input_delay {*}$fabric_arrival -min 0 [get_ports "scan_in\[19\]"]
 set_output_delay {*}$fabric_arrival -max 3000 [get_ports "scan_out\[19\]"]
 set_output_delay {*}$fabric_arrival -min 0 [get_ports "scan_out\[19\]"]
 
+# scan enable, north edge
+# it reaches the scan flops and clock gates of both domains and the lanes' scan_en pins, so it gets
+# the budget against fabric_clk as well, and each domain checks it against its own clock
+set_input_delay {*}$fabric_arrival -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_arrival -min 0 -add_delay [get_ports scan_en]
+
 # clock domain crossings
-# every path between the domains ends in a two-flop synchronizer or in data held stable by the
-# request and acknowledge handshake, so it is bounded to one core period instead of timed
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# every path from the registers of one domain into the other ends in a two-flop synchronizer or in
+# data held stable by the request and acknowledge handshake, so it is bounded to one core period
+# instead of timed; the bound starts at the registers, lanes and memories rather than at the clock,
+# because scan_en's paths into the other domain start 3 ns late at the port and are timed as a port
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks fabric_clk]
 # same reason, fabric to core
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# the crossing flops sample asynchronously, so hold between the domains has no meaning
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock fabric_clk] -to [get_clocks core_clk]
+# the crossing flops sample asynchronously, so hold between the domains has no meaning, and scan_en's
+# hold is checked against the clock of the domain that it enters
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # same reason, fabric to core
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

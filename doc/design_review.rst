@@ -374,7 +374,9 @@ The clock section was rewritten after Release 1.3 for a shallower lane tree, a s
 clock pins and setup aims set from the margins. One reviewer, who worked from the requirements and
 the plan alone, checked it against the floorplan, the budgets and the modes. After the review the
 top kept its copies of clock gates, since a layout without them left leaves of the distributor's
-words at 119 ps (row 33 and ``runs/27_clock_depth.rst``).
+words at 119 ps (row 33 and ``runs/27_clock_depth.rst``). The top's shift mode, which now times ``scan_en``
+as a port (row 24 described the case analysis that it replaces), was changed in the same release
+and was not part of this review.
 
 .. list-table::
    :header-rows: 1

@@ -97,18 +97,19 @@ fabric_clk 2.0 ns   AHB-Lite register block                      asynchronous to
 Mode  Clocks                                Held by case analysis
 ===== ===================================== ======================================
 func  core_clk 1.25 ns, fabric_clk 2.0 ns   scan_en 0, scan_mode 0, mbist_en 0
-shift both clock ports at 10 ns (100 MHz)   scan_mode 1; at the top also scan_en 1
+shift both clock ports at 10 ns (100 MHz)   scan_mode 1
 mbist core_clk 1.25 ns, fabric_clk 2.0 ns   scan_en 0, scan_mode 0, mbist_en 1
 ===== ===================================== ======================================
 
-The lane's shift mode times ``scan_en`` as a port with the mode's budget, so its network to every
-SE pin and clock gate of the lane is timed there. At the top ``scan_en`` also reaches the
-register block in the fabric domain, and every path between the domains is bounded to one core
-period, which a path that starts 3 ns into the shift period after the input budget cannot meet,
-so the top's shift mode holds it by case analysis. The top's own ``scan_en`` network, about
-6,100 SE pins and the clock gates' test enables, is timed by the layout's constraints over five
-core periods (6.25 ns, inside the shift mode's 7 ns), at SS and FF. Capture is the functional
-mode.
+Both levels' shift modes time ``scan_en`` as a port with the mode's budget of 30%, so its network
+to every SE pin and clock gate is timed in the whole sign-off runs at SS, TT and FF. At the top it
+also reaches the register block in the fabric domain, so its budget is given against both clocks,
+and each domain's registers check it against their own clock. The bound of one core period
+between the domains is written from the registers of each domain, not from its clock, so that it
+covers every path between registers of the two domains and no path from ``scan_en``. The lanes'
+``scan_en`` pins are timed at the top by the checks that the lane's timing views carry. The
+layout's constraints time the same network over five core periods (6.25 ns, inside the shift
+mode's 7 ns). Capture is the functional mode.
 
 Each domain has its own reset, ``core_rst_n`` and ``fabric_rst_n``. It is asserted
 asynchronously and released through a two-stage synchronizer in its domain. These
