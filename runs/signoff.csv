@@ -20,15 +20,15 @@ spmv_lane,bench_cycles,27101
 spmv_lane,bench_nonzeros_per_cycle,4
 spmv_lane,bench_row_latency_cycles,45
 spmv_lane,bench_stream_nonzeros_per_cycle,3.9485
-spmv_lane,cell_area_um2,4494.91
+spmv_lane,cell_area_um2,4373.26
 spmv_lane,core_area_um2,12548.6
 spmv_lane,die_area_um2,12548.6
 spmv_lane,excepted_endpoints,0
 spmv_lane,exceptions,6
-spmv_lane,hold_slack_ns,0.012647
+spmv_lane,hold_slack_ns,0.018061
 spmv_lane,period_ns,1.25
-spmv_lane,power_mw,29.9263
-spmv_lane,setup_slack_ns,0.157039
+spmv_lane,power_mw,29.076
+spmv_lane,setup_slack_ns,0.153411
 spmv_lane,synth_cells,24279
 spmv_lane,timed_endpoints,38226
-spmv_lane,wire_length_um,266862
+spmv_lane,wire_length_um,258520
