@@ -149,9 +149,9 @@ LANE_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(LANE_PLACED_NETLIST)
 CLUSTER_CHECK_NETLIST = $(if $(filter placed,$(CHECK_STAGE)),$(CLUSTER_PLACED_NETLIST),$(CLUSTER_RESULTS)/6_final.v)
 CHECK_NETLISTS = $(if $(filter placed,$(CHECK_STAGE)),placed-netlists)
 
-.PHONY: checks placed-netlists lane-latency scan-shift fourstate bist-netlist flat-timing clock-slew clock-census clock-power
+.PHONY: checks placed-netlists lane-latency scan-shift fourstate bist-netlist flat-timing clock-slew clock-census clock-power vt-census
 
-checks: lane-latency scan-shift fourstate bist-netlist flat-timing clock-slew clock-census clock-power
+checks: lane-latency scan-shift fourstate bist-netlist flat-timing clock-slew clock-census clock-power vt-census
 
 # row latency of one lane from its RTL against the plan's budget
 lane-latency:
@@ -373,6 +373,19 @@ clock-census:
 	  --libs 'spmv_cluster=$(LANE_VIEWS)/spmv_lane_{corner}.lib' \
 	  --sdc '$(CLOCK_CENSUS_SDC)/{level}.{mode}.sdc' --spef '$(SIGNOFF_DIR)/{level}/parasitics/{tag}.spef' \
 	  --power '$(SIGNOFF_DIR)/{level}/power' --paths 200
+
+# threshold flavours of the cluster's own cells, and the setup slack through each SLVT cell against the delay
+# that its RVT or LVT twin would add, in functional mode at the slow corner on the sign-off run's parasitics
+VT_CENSUS_DIR ?= $(CHECKS_DIR)/vt_census
+vt_census_log = $(VT_CENSUS_DIR)/spmv_cluster.func.slow.log
+.PHONY: vt-census
+vt-census:
+	mkdir -p $(VT_CENSUS_DIR)
+	MODE=func CORNER=slow SDC=constraints/spmv_cluster.func.sdc $(call spmv_cluster_slew_inputs,slow) \
+	  SPEF=$(SIGNOFF_DIR)/spmv_cluster/parasitics/SS.spef REPORT=$(VT_CENSUS_DIR)/spmv_cluster.func.slow.rpt \
+	  $(CHECK_TIMING) scripts/vt_census.tcl > $(vt_census_log) 2>&1; status=$$?; \
+	grep -h '^vt census' $(vt_census_log) || echo "vt census: no result in $(vt_census_log)"; \
+	[ $$status -eq 0 ] && grep -q '^vt census spmv_cluster ' $(vt_census_log)
 
 # clock network power of each level at the workload, by part and by clock gate, from the sign-off runs'
 # power, activity and typical parasitics. The cluster counts its own tree only, with the lanes as sinks
