@@ -40,11 +40,16 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
 set fabric_arrival [at_mean_arrival fabric_clk]
 
+# the register that stands for the mean arrival is picked over both corners here and at each corner
+# alone at sign-off, where at FF it stood 19 ps earlier against the core inputs' capture registers
+# (runs/27_clock_depth.rst), so the layout repairs their hold against inputs 25 ps early
+set core_input_early -25
+
 # nonzero stream and x load, west edge
 set stream_inputs [get_ports {nz_data* nz_kind* nz_keep* nz_valid x_data* x_valid}]
 set stream_outputs [get_ports {nz_ready x_ready}]
 set_input_delay {*}$core_arrival -max 560 $stream_inputs
-set_input_delay {*}$core_arrival -min 0 $stream_inputs
+set_input_delay {*}$core_arrival -min $core_input_early $stream_inputs
 set_output_delay {*}$core_arrival -max 560 $stream_outputs
 set_output_delay {*}$core_arrival -min 0 $stream_outputs
 
@@ -52,7 +57,7 @@ set_output_delay {*}$core_arrival -min 0 $stream_outputs
 set sum_inputs [get_ports rs_ready]
 set sum_outputs [get_ports {rs_data* rs_valid}]
 set_input_delay {*}$core_arrival -max 500 $sum_inputs
-set_input_delay {*}$core_arrival -min 0 $sum_inputs
+set_input_delay {*}$core_arrival -min $core_input_early $sum_inputs
 set_output_delay {*}$core_arrival -max 500 $sum_outputs
 set_output_delay {*}$core_arrival -min 0 $sum_outputs
 
@@ -73,7 +78,7 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend test_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core_arrival -max 375 $test_inputs
-set_input_delay {*}$core_arrival -min 0 $test_inputs
+set_input_delay {*}$core_arrival -min $core_input_early $test_inputs
 set_output_delay {*}$core_arrival -max 375 $test_outputs
 set_output_delay {*}$core_arrival -min 0 $test_outputs
 set_input_delay {*}$fabric_arrival -max 600 [get_ports "scan_in\[19\]"]
