@@ -100,20 +100,19 @@ if {[info exists ::env(CLOCK_SPINE_BLOCK)]} {
     set taps {}
     foreach iterm $pins {
       set partition [$iterm getInst]
-      set name "[$clock_net getName]_tap_[$partition getName]"
-      set tap_net [odb::dbNet_create $block $name]
+      set tap_net [odb::dbNet_create $block "[$clock_net getName]_[$partition getName]"]
       $iterm disconnect
       $iterm connect $tap_net
       lassign [$iterm getAvgXY] found x y
-      lappend taps [spine_buffer $block $::env(CLOCK_TAP_CELL) $name NULL $tap_net $x [expr {[[$partition getBBox] yMax] + $offset}]]
+      lappend taps [spine_buffer $block $::env(CLOCK_TAP_CELL) "[$clock_net getName]_tap_[$partition getName]" NULL $tap_net \
+        $x [expr {[[$partition getBBox] yMax] + $offset}]]
     }
     set taps [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $taps]
     set buffers $taps
     foreach {south north} $taps {
-      set name "[$clock_net getName]_spine_[$south getName]"
-      set pair_net [odb::dbNet_create $block $name]
+      set pair_net [odb::dbNet_create $block "[$south getName]_pair"]
       lassign [$south getLocation] x y
-      lappend buffers [spine_buffer $block $::env(CLOCK_SPINE_CELL) $name $spine_net $pair_net \
+      lappend buffers [spine_buffer $block $::env(CLOCK_SPINE_CELL) "[$south getName]_pair_driver" $spine_net $pair_net \
         [expr {$x + [[$south getMaster] getWidth] + $offset}] $y]
       [$south findITerm A] connect $pair_net
       [$north findITerm A] connect $pair_net
