@@ -518,7 +518,10 @@ alike, so the lane needs no margin for its place in the cluster. The top's targe
 (it moved the top's worst path by 1.3 ps) and the difference to sign-off's extraction. The lane's
 is 18 ps. Its input registers take the clock at the tree's mean, and the register that stands for
 the mean arrival in the port budgets is not the same in the flow and at sign-off, which read the
-input paths 6.5 ps under the flow at FF.
+input paths 6.5 ps under the flow at FF. The flow picks that register once over both of its corners, and
+sign-off at each corner alone. At the top, where the registers' arrivals spread wider, a candidate
+layout missed hold by 7.4 ps at FF on an input that the flow had repaired to 12 ps, so the top's
+layout constraints give the core-clock inputs a minimum delay of -25 ps for hold repair.
 
 Scan order
 ~~~~~~~~~~
