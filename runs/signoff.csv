@@ -3,19 +3,19 @@ spmv_cluster,bench_cycles,27101
 spmv_cluster,bench_nonzeros_per_cycle,4
 spmv_cluster,bench_row_latency_cycles,45
 spmv_cluster,bench_stream_nonzeros_per_cycle,3.9485
-spmv_cluster,cell_area_um2,5977.58
+spmv_cluster,cell_area_um2,5929.63
 spmv_cluster,core_area_um2,79958.8
 spmv_cluster,die_area_um2,80000
-spmv_cluster,excepted_endpoints,624
-spmv_cluster,exceptions,26
-spmv_cluster,hold_slack_ns,0.011777
+spmv_cluster,excepted_endpoints,6922
+spmv_cluster,exceptions,25
+spmv_cluster,hold_slack_ns,0.012574
 spmv_cluster,max_delays_ns,1.25
 spmv_cluster,period_ns,1.25
-spmv_cluster,power_mw,138.127
-spmv_cluster,setup_slack_ns,0.023249
-spmv_cluster,synth_cells,26270
-spmv_cluster,timed_endpoints,42807
-spmv_cluster,wire_length_um,502691
+spmv_cluster,power_mw,18.254
+spmv_cluster,setup_slack_ns,0.039262
+spmv_cluster,synth_cells,27051
+spmv_cluster,timed_endpoints,49102
+spmv_cluster,wire_length_um,494175
 spmv_lane,bench_cycles,27101
 spmv_lane,bench_nonzeros_per_cycle,4
 spmv_lane,bench_row_latency_cycles,45
