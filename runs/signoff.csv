@@ -11,7 +11,7 @@ spmv_cluster,exceptions,25
 spmv_cluster,hold_slack_ns,0.012574
 spmv_cluster,max_delays_ns,1.25
 spmv_cluster,period_ns,1.25
-spmv_cluster,power_mw,18.254
+spmv_cluster,power_mw,134.558
 spmv_cluster,setup_slack_ns,0.039262
 spmv_cluster,synth_cells,27051
 spmv_cluster,timed_endpoints,49102
