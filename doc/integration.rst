@@ -113,7 +113,7 @@ and a 0.024 by 0.084 um shape on M5 on the north edge. The pins of ``nz_data``, 
 the routed DEF of each level and writes its pins by bus, edge and layer, with the first and last
 offset and the pitch, to ``build/doc/pins_cluster.rst`` and ``build/doc/pins_lane.rst``. An offset is the distance in um
 along the edge from the die's lower left corner to the pin's centre. The cluster's 1,070 signal
-pins in the routed layout of ``make signoff`` on commit 8fe5e21 are grouped
+pins in the routed layout of ``make signoff`` on commit d1d226d are grouped
 below by interface.
 
 ===== ===== ===== ===================== ===============================================================
@@ -123,12 +123,12 @@ west  M4    129   355.212 to 367.500    ``nz_data[127:0]``, ``nz_keep[0]``
 west  M4    129   257.964 to 279.948    ``nz_data[255:128]``, ``nz_keep[1]``
 west  M4    262   185.676 to 213.996    ``nz_valid``, ``nz_ready``, ``nz_kind``, ``x_data``, ``x_valid``,
                                         ``x_ready``
-west  M4    129   170.412 to 182.700    ``nz_data[383:256]``, ``nz_keep[2]``
+west  M4    129   169.932 to 182.700    ``nz_data[383:256]``, ``nz_keep[2]``
 west  M4    129   73.260 to 85.548      ``nz_data[511:384]``, ``nz_keep[3]``
-north M5    88    2.028 to 65.484       ``ahb_*`` other than those of the next row, ``fabric_clk``, ``fabric_rst_n``
+north M5    88    2.028 to 36.588       ``ahb_*`` other than those of the next row, ``fabric_clk``, ``fabric_rst_n``
 north M5    27    96.780 to 99.564      ``ahb_hprot``, ``ahb_hburst``, ``ahb_haddr[31:12]``
 north M5    46    100.236 to 197.964    ``core_rst_n``, ``scan_*``, ``mbist_*``
-north M5    1     187.788               ``core_clk``
+north M5    1     100.620               ``core_clk``, above the lanes' clock pins
 east  M4    130   197.580 to 209.964    ``rs_ready``, ``rs_valid``, ``rs_data``
 ===== ===== ===== ===================== ===============================================================
 
@@ -161,11 +161,11 @@ fabric_clk 600 ps   600 ps   3,000 ps ``scan_in[19]``, ``scan_out[19]``
 In func and mbist ``core_clk`` has a period of 1,250 ps and ``fabric_clk`` of 2,000 ps. In shift
 both have 10,000 ps, and every port takes 30% of it. The test ports take 30% of their clock's
 period in every mode. Case analysis holds ``scan_en``, ``scan_mode`` and ``mbist_en`` at 0 in
-func, ``scan_en`` and ``scan_mode`` at 0 and ``mbist_en`` at 1 in mbist, and ``scan_en`` and
-``scan_mode`` at 1 in shift. A port held by case analysis has no timed path in that mode, so
-``mbist_en`` is timed in shift alone, and the cluster's ``scan_en`` only by the layout's
-constraints, over five core periods. Inside each lane the lane's own shift mode times
-``scan_en`` as a port. Every mode limits the transition on clock paths to 90 ps.
+func, ``scan_en`` and ``scan_mode`` at 0 and ``mbist_en`` at 1 in mbist, and ``scan_mode`` at 1
+in shift. A port held by case analysis has no timed path in that mode, so ``mbist_en`` and
+``scan_en`` are timed in shift alone. In shift ``scan_en`` has its budget against both clocks,
+since it reaches the registers of both domains, and is timed to every SE and TE pin of the
+cluster and to the lanes' ``scan_en`` pins, whose checks the lanes' timing views carry. Every mode limits the transition on clock paths to 90 ps.
 ``core_rst_n`` and ``fabric_rst_n`` have no external delay, and their paths into the reset
 synchronizers are bounded to 1,250 ps with no hold check.
 
@@ -180,14 +180,17 @@ chip-level relation between the clocks is needed.
 Each clock enters at one pin on the north edge and drives a tree of the cluster's own. The
 ``core_clk`` tree also drives the clock pins of the four lanes, each with its own tree behind
 it, whose insertion delay the lane's Liberty views carry. The trees are built of ``BUFx4f`` to
-``BUFx24`` buffers and the clock gates, each gate copied among its registers, and every mode
-limits the transition anywhere on a clock path to 90 ps. Where a routed clock wire of the top
+``BUFx24`` buffers and ``ICGx1`` clock gates, the top's gates copied among their registers, and
+every mode limits the transition anywhere on a clock path to 90 ps. The lanes' clock pins lie on
+one vertical line below the ``core_clk`` pin and are driven from a spine of fixed buffers, a tap
+beside each pin, a driver for each pair of taps and a root between the pairs ("Ogaki-SpMV cluster
+plan", section Top tree and spine). Where a routed clock wire of the top
 has to run round a lane, the layout's ECO gives the net a second driver ("Ogaki-SpMV cluster
-plan", section Transition limit); in this layout four nets have one. The slowest clock pin reads
-81.8 ps at SS at the top and 65.0 ps in the lane (``make clock-slew``). ``make clock-report``
+plan", section Transition limit); in this layout two nets have one. The slowest clock pin reads
+76.6 ps at SS at the top and 71.1 ps in the lane (``make clock-slew``). ``make clock-report``
 measures the arrival of the rising edge at the clock pins of the registers that capture the
 inputs or launch the outputs of each port group, and at every register of each clock. It reads
-the routed cluster (``6_final.def`` of the layout of ``make signoff`` on commit 8fe5e21) with
+the routed cluster (``6_final.def`` of the layout of ``make signoff`` on commit d1d226d) with
 the parasitics of that layout's whole sign-off run, the lanes by their Liberty views, and the
 constraints of each mode, at SS and at FF. The figures below are late arrivals in ps, from the
 cluster's clock pin and including the constraints' 5% late derate. Skew is the latest arrival
@@ -197,18 +200,18 @@ less the earliest. Rows are in func unless another mode is named.
 Registers                                    Clock      Count SS    SS    SS    SS    FF    FF    FF    FF
                                                               min   mean  max   skew  min   mean  max   skew
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
-nonzero stream, ``nz_*``                     core_clk   973   520.4 541.9 556.6 36.1  284.6 302.6 321.5 36.9
-x load, ``x_*``                              core_clk   270   520.4 546.8 555.4 35.0  284.6 313.3 320.7 36.1
-row sums, ``rs_*``                           core_clk   198   520.4 545.2 556.7 36.3  284.6 305.1 312.3 27.7
-all port registers above                     core_clk   1,439 520.4 543.3 556.7 36.3  284.6 305.0 321.5 36.9
-``scan_*``, ``mbist_en``, in shift           core_clk   33    515.4 524.3 543.5 28.1  282.4 290.2 306.6 24.2
-``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     521.3 531.0 540.7 19.4  285.5 290.8 296.0 10.5
-every register                               core_clk   6,023 510.9 541.4 563.0 52.0  281.5 304.3 324.8 43.4
-clock pins of the lanes                      core_clk   4     212.5 233.5 249.8 37.3  120.3 135.4 148.4 28.2
-clock pins of the top's memory macros        core_clk   3     520.1 523.8 526.4 6.3   284.5 294.6 306.5 22.0
-AHB-Lite, ``ahb_*``                          fabric_clk 91    94.7  103.0 115.2 20.5  47.8  52.5  59.9  12.1
-``scan_*[19]``, in shift                     fabric_clk 2     96.4  98.1  99.9  3.5   49.1  49.5  50.0  0.9
-every register                               fabric_clk 103   94.7  102.2 115.2 20.5  47.8  52.1  59.9  12.1
+nonzero stream, ``nz_*``                     core_clk   973   492.9 514.7 532.0 39.0  278.5 292.3 303.9 25.4
+x load, ``x_*``                              core_clk   270   492.9 514.5 523.1 30.1  278.5 288.4 296.0 17.4
+row sums, ``rs_*``                           core_clk   198   490.2 511.5 517.6 27.4  275.1 287.2 297.6 22.5
+all port registers above                     core_clk   1,439 490.2 514.3 532.0 41.8  275.1 290.9 303.9 28.8
+``scan_*``, ``mbist_en``, in shift           core_clk   33    468.7 493.5 522.5 53.8  269.3 279.9 305.2 35.9
+``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     468.7 484.8 501.0 32.3  272.4 284.1 295.8 23.4
+every register                               core_clk   6,023 468.6 510.3 532.5 63.9  264.7 289.4 307.4 42.7
+clock pins of the lanes                      core_clk   4     254.2 262.1 270.0 15.7  148.3 155.6 162.9 14.6
+clock pins of the top's memory macros        core_clk   3     477.7 493.2 517.3 39.6  269.2 281.5 302.0 32.8
+AHB-Lite, ``ahb_*``                          fabric_clk 91    97.1  107.6 117.1 20.0  49.4  54.8  60.0  10.6
+``scan_*[19]``, in shift                     fabric_clk 2     99.5  107.4 115.3 15.9  51.4  54.8  58.2  6.8
+every register                               fabric_clk 103   97.1  106.4 117.1 20.0  49.4  54.2  60.0  10.6
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 The chains of lanes 0 to 3 begin and end at the lanes' pins, so their scan ports count with the
@@ -297,7 +300,7 @@ at least the specification's power for the drop analysis (2.6 mW per 64x256, 1.8
 Drop at the workload's power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Static drop from the whole sign-off runs of ``make signoff`` on commit 8fe5e21, at the power of
+Static drop from the whole sign-off runs of ``make signoff`` on commit d1d226d, at the power of
 the dense-band run (``+test=workload``), each level fed at the points that
 ``signoff/spmv_cluster.bumps.toml`` or the lane's M6 pins give. The 1.25 times figures are the
 same drop scaled, since static drop is linear in current. The lane's drop adds to the cluster's
@@ -306,10 +309,10 @@ within a lane, so the last column adds the two worst figures of each rail.
 ===== ====== ============== ===================================== ========= =====================
 Rail  Level  Drop           Worst location                        x 1.25    Lane and cluster, x 1.25
 ===== ====== ============== ===================================== ========= =====================
-VDD   lane   0.376%, 2.6 mV x buffer A's pins (44, 65)            0.470%    1.58% of 3%
-VSS   lane   0.404%, 2.8 mV standard cells at (25, 52)            0.505%    1.73% of 3%
-VDD   top    0.887%, 6.2 mV lane 1's supply pins (102, 238)       1.109%
-VSS   top    0.976%, 6.8 mV row-pointer buffer (4, 300)           1.220%
+VDD   lane   0.376%, 2.6 mV x buffer A's pins (44, 65)            0.470%    1.56% of 3%
+VSS   lane   0.373%, 2.6 mV x buffer A's pins (44, 65)            0.466%    1.68% of 3%
+VDD   top    0.871%, 6.1 mV row-pointer buffer (4, 300)           1.089%
+VSS   top    0.972%, 6.8 mV row-pointer buffer (4, 300)           1.215%
 ===== ====== ============== ===================================== ========= =====================
 
 Limits: 0.8% for the lane and 1.6% for the cluster at the workload's power, 3% for both together
@@ -319,12 +322,12 @@ corner, activity of the workload run):
 ========================================== ================== ===================
 Part                                       Lane (mW)          Cluster (mW)
 ========================================== ================== ===================
-standard cells                             6.84               5.84
+standard cells                             5.99               5.65
 ``fakeram7_64x256``, 2 in each lane        2 x (2.28 + 2.6)
 ``fakeregfile_128x64``, 3 in a lane, 1 top 3 x 4.44           4.43
 ``fakeram_256x64``, 2 in the top                              2 x (2.28 + 1.8)
-lanes, each at its own run's figure                           4 x 29.93
-total                                      29.93              138.15
+lanes, each at its own run's figure                           4 x 29.08
+total                                      29.08              134.56
 ========================================== ================== ===================
 
 A macro's figure is what its Liberty view gives at the workload's activity, plus the added

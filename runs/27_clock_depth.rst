@@ -176,4 +176,59 @@ take names of their own (d1d226d).
 Release 1.4
 -----------
 
-One ``make signoff`` on a clean checkout of d1d226d (build folder empty, 4 threads, from 02:01 UTC).
+One ``make signoff`` on a clean checkout of d1d226d (build folder empty, 4 threads) built both
+levels from synthesis (02:01 to 02:19 UTC). It was stopped during the lane's whole run and started
+again in the same build with ``SIGNOFF_FULL_JOBS=8``, so that both whole runs would end within the
+session; that second call rebuilt nothing, since every stage's input sums were unchanged, and ran
+both whole sign-off runs and the project's checks (02:20 to 04:12 UTC). Both layouts are byte
+for byte those of the trials above: the lane's final DEF that of the first clean build, the
+cluster's that of a rebuild of the same netlist and lane with the spine's new names. The
+cluster's figures in ``runs/signoff.csv`` were renewed by ``signoff run --only
+placement,size,routing,slack,power,sdc,constrained,exceptions --record`` on that rebuild, and the
+checkout brought to that commit (a9285aa) before the cluster's record item ran. That rebuild's
+build held no whole run of the lane, so its power figure counted the top alone.
+
+The lane's whole run gives SIGNOFF PASS with 29 checks. The cluster's passes 29 checks and fails
+``record`` alone:
+
+::
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail power_mw: 134.56, recorded as 18.254 (within 0.365)
+   SIGNOFF FAIL spmv_cluster (not signed off): 29 passed; failed: record
+
+The whole run counts the lanes' power, from the lane's whole run beside it, which the record run
+could not. The power figure was recorded again with the lane's whole run linked into that build
+(``--only power --record``), and a second whole run of the cluster on the same layout and
+checkout, into a folder of its own, started at 03:59 UTC and had no verdict when this was written. Every project check of ``make checks`` passes
+on this build (``make clock-slew`` 71.1 ps in the lane and 76.6 ps at the top at SS).
+
+============================================== ================ ================ ================
+Figure (whole runs and project checks)         Release 1.2      Release 1.3      Release 1.4
+============================================== ================ ================ ================
+lane standard cells, clock network (mW)        6.30, 1.40       6.84, 1.91       5.99, 1.18
+top standard cells, clock network (mW)         5.85, 1.63       5.84, 1.77       5.65, 1.61
+cluster standard cells, top and four lanes     31.05            33.21            29.63
+lane registers, mean insertion, spread (ps)    274, 36.7        326, 54.3        259.2, 29.7
+top registers, mean insertion, spread (ps)     515, 56.6        541, 52.0        510.3, 63.9
+spread of the lanes' clock pins (ps)           20.9             37.3             15.8
+hold buffers, lane and top                     3,426, 10,072    376, 2,656       933, 2,376
+setup: lane, cluster, flat (ps)                +107.8, +22.7,   +157.0, +30.0,   +153.4, +39.3,
+                                               +21.9            +25.6            +39.0
+hold at FF: lane, cluster, flat (ps)           +11.8, +14.4,    +12.6, +11.8,    +18.1, +12.6,
+                                               +9.0             +11.8            +12.6
+worst clock transition, lane and top, SS (ps)  79, 113          65.0, 81.8       71.1, 76.6
+SLVT share, lane and top                       0.7%, 11.1%      0.9%, 20.0%      0.9%, 18.7%
+lane clock network at the workload (mW)        3.72             4.20             3.47
+(register clock pins included, clock-power)
+top clock network, ``core_clk`` (mW)           3.76             3.90             3.80
+============================================== ================ ================ ================
+
+The clock rows of ``make clock-power`` count the register clock pins (2.3 mW in the lane, 2.2 mW
+at the top in every release) with the tree; the rows above them are sign-off's clock group, the
+tree's cells alone. The top's shift mode times ``scan_en`` to 6,299 pins, worst setup +4,330 ps at
+``u_lane1/scan_en`` on the Release 1.3 layout. ``make vt-census`` reads 18.7% SLVT among the top's
+46,031 standard cells, none under 46 ps of setup slack; 1,964 of them lie on paths that could take
+RVT twins of every SLVT cell on them, and no cell was swapped back in this release. The cluster's
+setup target of +50 ps from Release 1.3 stays open, its best figure now +39.3 ps, on the input
+path ``nz_data[464]`` to ``u_distributor.u_input.in_ready``.

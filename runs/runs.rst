@@ -41,3 +41,7 @@ the first column.
    24_drop_and_hold.rst, both, "grid and hold changes, sign-off runs, clean make signoff", +107.8 (lane) / +22.7 (cluster), 0, +11.8 / +14.4 ps (FF), "0; GRT-0116 at a cluster hold margin of 15 ps", 0, "6,536 um2, 73.3%"
    25_clock_structure.rst, both, "census, layout runs, clean make signoff", +157.0 (lane) / +23.2 (cluster), 0, +12.6 / +11.8 ps (FF), 0, 0, "5,978 um2, 72.6%"
    26_clock_slew.rst, both, "clock slew ECO, clean make signoff (Release 1.3)", +157.0 (lane) / +30.0 (cluster), 0, +12.6 / +11.8 ps (FF), 0, 0, "5,975 um2, 72.6%"
+   27_clock_depth.rst, lane, "tree trials, setup aims, sign-off slack and power", +153.4, 0, +18.1 ps (FF), 0, 0, "4,373 um2"
+   27_clock_depth.rst, cluster, "first clean build of Release 1.4, sign-off slack", +3.7, 0, -7.4 ps (FF), 0, n/a, n/a
+   27_clock_depth.rst, cluster, "without copies of the top's gates, sign-off slack", -70.9, -128.2, +6.0 ps (FF), 0, n/a, n/a
+   27_clock_depth.rst, both, "make signoff (Release 1.4)", +153.4 (lane) / +39.3 (cluster), 0, +18.1 / +12.6 ps (FF), 0, 0, "5,930 um2, 72.6%"
