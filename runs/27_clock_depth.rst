@@ -180,7 +180,7 @@ One ``make signoff`` on a clean checkout of d1d226d (build folder empty, 4 threa
 levels from synthesis (02:01 to 02:19 UTC). It was stopped during the lane's whole run and started
 again in the same build with ``SIGNOFF_FULL_JOBS=8``, so that both whole runs would end within the
 session; that second call rebuilt nothing, since every stage's input sums were unchanged, and ran
-both whole sign-off runs and the project's checks (02:20 to 04:12 UTC). Both layouts are byte
+both whole sign-off runs and the project's checks (02:20 to 04:04 UTC). Both layouts are byte
 for byte those of the trials above: the lane's final DEF that of the first clean build, the
 cluster's that of a rebuild of the same netlist and lane with the spine's new names. The
 cluster's figures in ``runs/signoff.csv`` were renewed by ``signoff run --only
@@ -200,8 +200,9 @@ The lane's whole run gives SIGNOFF PASS with 29 checks. The cluster's passes 29 
 The whole run counts the lanes' power, from the lane's whole run beside it, which the record run
 could not. The power figure was recorded again with the lane's whole run linked into that build
 (``--only power --record``), and a second whole run of the cluster on the same layout and
-checkout, into a folder of its own, started at 03:59 UTC and had no verdict when this was written. Every project check of ``make checks`` passes
-on this build (``make clock-slew`` 71.1 ps in the lane and 76.6 ps at the top at SS).
+checkout, into a folder of its own, started at 03:59 UTC and had no verdict when this was
+written. Every project check of ``make checks`` passes on this build (``make clock-slew`` 71.1 ps
+in the lane and 76.6 ps at the top at SS).
 
 ============================================== ================ ================ ================
 Figure (whole runs and project checks)         Release 1.2      Release 1.3      Release 1.4
