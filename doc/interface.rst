@@ -133,7 +133,8 @@ Nonzero beats
 ~~~~~~~~~~~~~
 
 A nonzero beat holds four records. Slot k is in bits 128k+127 to 128k and holds a record when
-``nz_keep[k]`` is set. A nonzero beat with ``nz_keep`` zero is accepted and has no effect.
+``nz_keep[k]`` is set. A nonzero beat with ``nz_keep`` zero is accepted and has no effect, except
+before the first header after reset, where it is malformed.
 
 ========== ======== ===================================================================
 Bits       Field    Meaning
@@ -179,13 +180,14 @@ returns +0.0.
 
 The stream must obey the window rule. The final record of the row with sequence number s may
 be sent only while s < L + W, where L is the lowest sequence number whose final record has not
-yet been sent, and W is the reorder window in the WINDOW register. A beat that the cluster
+yet been sent, and W is the reorder window in the WINDOW register. For the window rule, a token
+counts as its row's final record, sent at its place in the stream. A beat that the cluster
 holds therefore always waits on rows that are already inside. A stream that breaks the rule
 is accepted anyway. Its sums are undefined until a core reset, or until ERROR bit 0 is cleared
 and the stream restarts with a new block.
 
 The cluster checks the rule on records and sets ERROR bit 0 when a final record arrives for a
-row W or more below the highest row whose final record was sent before it. For a stream that
+row W or more below the highest row whose final record or token came before it. For a stream that
 sends the final record of every row, this flags exactly the streams that break the rule, at
 the arrival of the late row. A stream that never sends the final record of row L is not
 flagged. Tokens are not checked.
@@ -200,9 +202,10 @@ segment, element 4j+e in bits 64e+63 to 64e. A record with column c is multiplie
 
 The lanes hold two segments, so the x segment of the next pass can load while the current pass
 runs. Pass p uses buffer (p mod 2), counting passes from 0 at each core reset. The segment of
-pass p is taken once the header of pass p - 1 has been taken and every record and token of pass
-p - 2, which used the same buffer, has read its x element. A header is taken once every record
-and token of the pass before it has entered its lane and that pass's segment is loaded. The
+pass p is taken once the header of pass p - 1 has taken effect and every record and token of
+pass p - 2, which used the same buffer, has read its x element. A header takes effect once every
+record and token of the pass before it has entered its lane and that pass's segment is loaded.
+Until then it waits in the cluster's input register. The
 records and tokens of a pass wait until the pass's segment is written in all four lanes.
 
 The two ports must be driven independently. A producer must never wait for ``nz_ready`` before
@@ -273,7 +276,8 @@ token, into its lane. A record that cannot be admitted holds the stream, so ``nz
 The rules below apply in this order and use sequence numbers only.
 
 1. Capacity. A final record of sequence number s waits while (s - N) mod 1024 is 512 or more,
-   where N is the sequence number of the next sum to leave on ``rs_data``.
+   where N is the sequence number of the next sum to leave the reorder buffers. Up to three
+   sums that have left them wait in the output stage, the one on ``rs_data`` included.
 2. Pacing. The cluster keeps D, the predicted number of cycles until the highest admitted row H
    leaves, which decrements every cycle and stops at 0. A final record of sequence number s is in
    order when (s - H) mod 1024 lies in 1 to 512. Admitting it sets D to
@@ -384,7 +388,8 @@ Errors in the stream
      - Cause
      - Action
    * - 0, window rule
-     - a final record for a row W or more below the highest row whose final record came before it
+     - a final record for a row W or more below the highest row whose final record or token came
+       before it
      - record accepted
    * - 1, malformed beat
      - ``nz_kind`` 3, a pointer or nonzero beat before the first header after reset, more
@@ -401,7 +406,8 @@ Errors in the stream
 
 Two other header faults also set bit 1 and are repaired. A first header after reset without
 new_block is taken as a new block, and a block_row whose low 8 bits are not zero is taken with
-them cleared. After any error the sums of the blocks concerned are undefined, and the cluster
+them cleared. A repaired header fault and a beat dropped before the first header leave every sum
+defined. After any other error the sums of the blocks concerned are undefined, and the cluster
 can wait indefinitely for records that were dropped. A core reset restores operation.
 
 Requests that meet
@@ -461,7 +467,9 @@ ROW_COUNT, BIST_FAIL) return to their reset values, and the block count restarts
 stream must restart with a header that has new_block set, and the x port restarts with the
 segment of that header's pass. The fabric domain keeps running. STATUS[0] falls within 1
 ``core_clk`` and 3 ``fabric_clk`` cycles after ``core_rst_n`` falls, and rises within 3
-``core_clk`` and 3 ``fabric_clk`` cycles after it rises. While it reads 0, core-side accesses
+``core_clk`` and 3 ``fabric_clk`` cycles after it rises, counted to the ``fabric_clk`` edge that
+ends the address phase of the STATUS read, with one more ``fabric_clk`` cycle where the first
+synchronizer stage goes metastable. While it reads 0, core-side accesses
 get an ERROR response and have no effect. A BIST run in progress
 stops, and ``mbist_done`` and ``mbist_fail`` go low.
 
@@ -564,6 +572,13 @@ scan_out       out   4     scan chain outputs
 ============== ===== ===== =====================================================================================
 
 A read compare is made one cycle after the read, so a fail flag shows at most two cycles after
-the read operation reaches the lane's macro wrapper. ``nz_last`` is set on every token. The top's
+the read operation reaches the lane's macro wrapper. The lane registers its bist_* inputs once,
+so a fail flag shows at most three cycles after a read-compare at its pins. ``nz_last`` is set
+on every token.
+
+The top keeps three rules at the lane's inputs: the records and tokens of a pass follow the last
+write of its segment, a buffer is written only after every record and token of the pass two
+before has reported ``x_rd_done``, and a row address starts a row afresh only after its previous
+final sum has left on ``sum_data``. The top's
 scan ports carry lane k's chains on bits 4k+3 to 4k and the top's own four chains on bits 19 to
 16.
