@@ -44,6 +44,8 @@ package spmv_model_pkg;
     int segment;
     int first;
     int last;
+    // each nonzero beat carries up to four records of one lane, in slot order
+    bit one_lane;
   } pass_t;
 
   // lane work item of one pass: a record, or an empty-row token that takes no slot
@@ -194,11 +196,12 @@ package spmv_model_pkg;
       end
     endfunction
 
-    function void add_pass(int segment, int first, int last);
+    function void add_pass(int segment, int first, int last, bit one_lane = 1'b0);
       pass_t pass;
       pass.segment = segment;
       pass.first = first;
       pass.last = last;
+      pass.one_lane = one_lane;
       passes.push_back(pass);
     endfunction
 
@@ -514,6 +517,7 @@ package spmv_model_pkg;
           int placed;
           bit progress;
           bit pending;
+          int beat_lane;
 
           progress = 1'b0;
           pending = 1'b0;
@@ -574,7 +578,49 @@ package spmv_model_pkg;
           beat.keep = 4'd0;
           beat.data = '0;
           placed = 0;
-          for (int slot = 0; slot < LANES; slot++) begin
+          for (int slot = 0; slot < LANES && pass.one_lane; slot++) begin
+            int lane;
+            if (slot == 0) begin
+              // tokens at the lane heads, then one lane with a record to send, chosen at random
+              int ready[$];
+              for (int other = 0; other < LANES; other++) begin
+                while (lanes[other].size() > 0 && lanes[other][0].token
+                       && (lanes[other][0].offset - pass.first) / POINTERS_PER_BEAT < pointers_sent) begin
+                  mark_sent(sequence_base + lanes[other][0].offset);
+                  final_beat[lanes[other][0].offset] = pointer_beat_of[lanes[other][0].offset] > lane_record_beat[other]
+                                                       ? pointer_beat_of[lanes[other][0].offset] : lane_record_beat[other];
+                  void'(lanes[other].pop_front());
+                  progress = 1'b1;
+                end
+                if (lanes[other].size() > 0 && !lanes[other][0].token
+                    && (lanes[other][0].offset - pass.first) / POINTERS_PER_BEAT < pointers_sent) begin
+                  ready.push_back(other);
+                end
+              end
+              beat_lane = ready.size() > 0 ? ready[random.below(ready.size())] : -1;
+            end
+            lane = beat_lane;
+            if (lane >= 0 && lanes[lane].size() > 0 && !lanes[lane][0].token
+                && (lanes[lane][0].offset - pass.first) / POINTERS_PER_BEAT < pointers_sent) begin
+              item_t item;
+              item = lanes[lane][0];
+              if (!item.final_record || sequence_base + item.offset < limit) begin
+                beat.data[128 * slot +: 128] = item.record;
+                beat.keep[slot] = 1'b1;
+                lane_record_beat[lane] = nz.size();
+                if (item.final_record) begin
+                  mark_sent(sequence_base + item.offset);
+                  final_beat[item.offset] = nz.size();
+                end
+                void'(lanes[lane].pop_front());
+                placed = placed + 1;
+                progress = 1'b1;
+              end else begin
+                beat_lane = -1;
+              end
+            end
+          end
+          for (int slot = 0; slot < LANES && !pass.one_lane; slot++) begin
             int lane;
             lane = slot;
             // a mixed slot takes a record of another lane, which the distributor takes over several cycles

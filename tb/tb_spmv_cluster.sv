@@ -184,7 +184,9 @@ module tb_spmv_cluster;
 
   initial begin
     fabric_clk = 1'b0;
-    fabric_period = 2.0;
+    if (!$value$plusargs("fabric_period_ns=%f", fabric_period)) begin
+      fabric_period = 2.0;
+    end
     #0.37;
     forever begin
       #(fabric_period / 2.0);
@@ -1094,8 +1096,8 @@ module tb_spmv_cluster;
     report_latency();
   endtask
 
-  // short rows, empty rows, one row over many passes and the select-stage cases, then the empty-row
-  // and late long-row streams
+  // short rows, empty rows, one row over many passes and the select-stage cases, then the empty-row,
+  // late long-row and second-piece streams
   task automatic test_short();
     spmv_stream work;
     spmv_block block;
@@ -1281,6 +1283,7 @@ module tb_spmv_cluster;
     next_row = 4608 + BLOCK_ROWS * (TIE_BLOCKS + RANDOM_PAIR_BLOCKS + ADD_TIE_BLOCKS + 4 + STALL_BLOCKS);
     run_empty_rows(next_row);
     run_late_long(next_row + BLOCK_ROWS);
+    run_piece_latency();
     $display("short: %0d cycles", cycle);
     report_latency();
   endtask
@@ -1313,7 +1316,8 @@ module tb_spmv_cluster;
     expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the row-group stream");
   endtask
 
-  // random matrices and stalls; backpressure in odd seeds, latency judged in even ones
+  // random matrices and stalls; backpressure in odd seeds, latency judged in even ones, which then
+  // also run rows finished by later pieces
   task automatic test_random();
     spmv_stream work;
     work = new_stream();
@@ -1339,6 +1343,9 @@ module tb_spmv_cluster;
     run_stream(work, 5000);
     $display("random: %0d sums checked within the bound of any summation order", inexact_rows);
     expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the random stream");
+    if (seed % 2 == 0) begin
+      run_piece_random(seed, 1);
+    end
     report_latency();
   endtask
 
@@ -1790,6 +1797,9 @@ module tb_spmv_cluster;
     latency_check = 1'b1;
     drain(3000);
     expect_read(ADDRESS_ERROR, 32'd0, "ERROR after a stream that keeps the rules");
+
+    // long runs of tokens in legal streams
+    run_token_runs();
     report_latency();
   endtask
 
@@ -2262,21 +2272,29 @@ module tb_spmv_cluster;
 
   task automatic run_bist(logic [22:0] expected_fail);
     int waited;
+    bit fail_before;
     @(negedge core_clk);
     mbist_en = 1'b1;
     offer_in_bist();
     bist_running = 1'b1;
     waited = 0;
+    fail_before = 1'b0;
     while (!mbist_done && waited < 20000) begin
+      fail_before = mbist_fail;
       @(posedge core_clk);
       waited = waited + 1;
     end
-    $display("bist: mbist_done after %0d cycles, mbist_fail %b", waited, mbist_fail);
+    $display("bist: mbist_done after %0d cycles, mbist_fail %b, a cycle before %b", waited, mbist_fail, fail_before);
     if (!mbist_done || waited > 6000) begin
       fail($sformatf("mbist_done rose %0d cycles after mbist_en, limit 6000", waited));
     end
     if (mbist_fail != (expected_fail != 23'd0)) begin
       fail($sformatf("mbist_fail %b, expected %b", mbist_fail, expected_fail != 23'd0));
+    end
+    // STATUS takes the two outputs through separate synchronizers, so a failing run must show fail
+    // before done
+    if (expected_fail != 23'd0 && mbist_done && !fail_before) begin
+      fail("mbist_done rose while mbist_fail was still low in the cycle before, so STATUS can read done without fail");
     end
     expect_read(ADDRESS_BIST_FAIL, 32'(expected_fail), "BIST_FAIL");
     expect_read(ADDRESS_STATUS, {29'd0, expected_fail != 23'd0, 2'b11}, "STATUS after BIST");
@@ -2348,6 +2366,359 @@ module tb_spmv_cluster;
       fail("the stuck-macro run needs +bist_expect=<BIST_FAIL value>");
     end
     run_bist(expected_fail[22:0]);
+  endtask
+
+  // stop offering beats and reset the core domain, or both, so that a stalled case does not run into
+  // the next
+  task automatic restart_core(bit both = 1'b0);
+    @(negedge core_clk);
+    driving = 1'b0;
+    nz_valid = 1'b0;
+    x_valid = 1'b0;
+    #(core_period / 5.0);
+    if (both) begin
+      both_reset_pulse();
+    end else begin
+      core_reset_pulse(CORE_RESET_CORE_CYCLES);
+    end
+    wait_core_ready();
+  endtask
+
+  // rows of one nonzero, rows 0 to 15 in one pass and the others in a second pass over the same segment
+  function automatic spmv_block two_pass_single_block(int block_row, int segment);
+    spmv_block block;
+    block = new(block_row);
+    for (int offset = 0; offset < BLOCK_ROWS; offset++) begin
+      add_row(block, offset, 1, 0, segment);
+    end
+    block.add_pass(segment, 0, 15);
+    block.add_pass(segment, 16, BLOCK_ROWS - 1);
+    return block;
+  endfunction
+
+  // LAT equal to PACE_LIMIT: an in-order final record never waits, and a late one holds those behind it
+  // only until D is back at PACE_LIMIT; each value after both resets, on in-order rows, a late long row
+  // and a pass of tokens
+  task automatic test_pace_equal();
+    logic [31:0] paces[6];
+    paces = '{32'h0000_0000, 32'h0000_0101, 32'h0000_0F0F, 32'h0000_1010, 32'h0000_2929, 32'h0000_3636};
+    foreach (paces[index]) begin
+      spmv_stream work;
+      spmv_block block;
+      int failed;
+      restart_core(1'b1);
+      failed = errors;
+      expect_write(ADDRESS_PACE, paces[index], "PACE");
+      expect_read(ADDRESS_PACE, paces[index], "PACE");
+      work = new_stream();
+      work.add_block(two_pass_single_block(0, 0));
+      work.add_block(late_long_block(256));
+      block = new(512);
+      add_row(block, 100, 4, 0, 3);
+      block.add_full_passes();
+      work.add_block(block);
+      work.add_block(short_block(768, 2, 1));
+      run_stream(work, 3000);
+      expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the stream");
+      $display("pace_equal: PACE %h, %0d of %0d beats and %0d of %0d sums taken, %0d errors", paces[index], nz_next, work.nz.size(),
+               rs_next, work.expected.size(), errors - failed);
+    end
+  endtask
+
+  // rows in groups of 16, each group in two passes: the first with rows of one nonzero and the group's
+  // last row with 48, first set and final clear; the second with that row alone and 48 more, four
+  // records a beat if one_lane is set
+  function automatic spmv_block second_piece_block(int block_row, int segment, bit one_lane);
+    spmv_block block;
+    block = new(block_row);
+    for (int group = 0; group < BLOCK_ROWS / 16; group++) begin
+      int last;
+      last = 16 * group + 15;
+      for (int offset = 16 * group; offset < last; offset++) begin
+        add_row(block, offset, 1, 0, segment + 2 * group);
+      end
+      add_row(block, last, 48, 0, segment + 2 * group);
+      add_row(block, last, 48, 0, segment + 2 * group + 1);
+      block.add_pass(segment + 2 * group, 16 * group, last);
+      block.add_pass(segment + 2 * group + 1, last, last, one_lane);
+    end
+    return block;
+  endfunction
+
+  // row 16 with one nonzero in the pass of rows 0 to 31, final clear, and its last count nonzeros
+  // alone in the next pass, four records a beat, after the 15 rows above it have finished
+  function automatic spmv_block late_piece_block(int block_row, int count, int segment);
+    spmv_block block;
+    block = new(block_row);
+    for (int offset = 0; offset < BLOCK_ROWS; offset++) begin
+      if (offset != 16) begin
+        add_row(block, offset, random.range(1, 2), 0, segment);
+      end
+    end
+    add_row(block, 16, 1, 0, segment);
+    add_row(block, 16, count, 0, segment + 1);
+    block.add_pass(segment, 0, 31);
+    block.add_pass(segment + 1, 16, 16, 1'b1);
+    block.add_pass(segment, 32, BLOCK_ROWS - 1);
+    return block;
+  endfunction
+
+  function automatic void report_blocks(string what, spmv_stream work);
+    for (int index = 0; index < work.blocks; index++) begin
+      if (block_latency.exists(stream_first_block + index)) begin
+        $display("%s: block %0d (first row %0d) reaches %0d cycles", what, index, block_first_row[stream_first_block + index],
+                 block_latency[stream_first_block + index]);
+      end
+    end
+  endfunction
+
+  // rows finished by a second piece, first clear, right behind their first, at the reset values
+  task automatic run_piece_latency();
+    spmv_stream work;
+    restart_random();
+    expect_read(ADDRESS_WINDOW, 32'(WINDOW_RESET), "WINDOW reset value");
+    expect_read(ADDRESS_PACE, PACE_RESET, "PACE reset value");
+    work = new_stream();
+    work.add_block(second_piece_block(0, 100, 1'b1));
+    work.add_block(second_piece_block(256, 140, 1'b0));
+    work.add_block(late_piece_block(512, 96, 180));
+    work.add_block(late_piece_block(768, 48, 182));
+    work.add_block(late_piece_block(1024, 16, 184));
+    $display("piece_latency: %0d blocks, %0d passes, %0d nonzeros, %0d nz beats", work.blocks, work.passes, work.records, work.nz.size());
+    run_stream(work, 3000);
+    expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the second-piece stream");
+    report_blocks("piece_latency", work);
+  endtask
+
+  task automatic test_piece_latency();
+    latency_check = 1'b1;
+    run_piece_latency();
+    report_latency();
+  endtask
+
+  // row groups of 4 to 16 rows over one to four passes, each row split into pieces over some of them,
+  // some ending in a long piece in the last pass, and passes sent four records of one lane a beat; no
+  // row is empty, so no token stands in the stream
+  function automatic int piece_count();
+    int shape;
+    shape = random.below(100);
+    if (shape < 55) begin
+      return random.range(1, 4);
+    end else if (shape < 88) begin
+      return random.range(5, 24);
+    end
+    return random.range(25, 64);
+  endfunction
+
+  function automatic spmv_block random_piece_block(int block_row, int segment_base);
+    spmv_block block;
+    int group_first;
+    block = new(block_row);
+    group_first = 0;
+    while (group_first < BLOCK_ROWS) begin
+      int group_last;
+      int passes;
+      group_last = group_first + random.range(4, 16) - 1;
+      if (group_last >= BLOCK_ROWS) begin
+        group_last = BLOCK_ROWS - 1;
+      end
+      passes = random.range(1, 4);
+      for (int offset = group_first; offset <= group_last; offset++) begin
+        bit long_last;
+        long_last = random.chance(15);
+        for (int pass = 0; pass < passes; pass++) begin
+          if (pass == passes - 1 && long_last) begin
+            add_row(block, offset, random.range(24, 64), 0, segment_base + pass);
+          end else if (random.chance(55)) begin
+            add_row(block, offset, piece_count(), 0, segment_base + pass);
+          end
+        end
+        if (block.rows[offset].size() == 0) begin
+          add_row(block, offset, piece_count(), 0, segment_base + random.below(passes));
+        end
+      end
+      for (int pass = 0; pass < passes; pass++) begin
+        block.add_pass(segment_base + pass, group_first, group_last, random.chance(40));
+      end
+      group_first = group_last + 1;
+    end
+    return block;
+  endfunction
+
+  // two blocks for each of seeds seeds from first_seed, registers at their reset values, rs_ready held high
+  task automatic run_piece_random(int first_seed, int seeds);
+    int worst;
+    int worst_seed;
+    latency_check = 1'b1;
+    nz_stall_percent = 0;
+    x_stall_percent = 0;
+    withdraw_percent = 0;
+    worst = 0;
+    worst_seed = first_seed;
+    for (int index = 0; index < seeds; index++) begin
+      spmv_stream work;
+      int first_block;
+      int largest;
+      random = new(64'(first_seed + index) * 64'd1000003 + 64'd29);
+      work = new_stream();
+      for (int block = 0; block < 2; block++) begin
+        work.add_block(random_piece_block(BLOCK_ROWS * block, 8 * ((first_seed + index) % 100) + 4 * block));
+      end
+      first_block = blocks_loaded;
+      run_stream(work, 3000);
+      largest = 0;
+      for (int block = first_block; block < blocks_loaded; block++) begin
+        if (block_latency.exists(block) && block_latency[block] > largest) begin
+          largest = block_latency[block];
+        end
+      end
+      $display("piece_random: seed %0d, %0d passes, %0d nonzeros, %0d nz beats, reaches %0d cycles", first_seed + index, work.passes,
+               work.records, work.nz.size(), largest);
+      if (largest > worst) begin
+        worst = largest;
+        worst_seed = first_seed + index;
+      end
+    end
+    expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the random second-piece streams");
+    $display("piece_random: largest %0d cycles, in seed %0d", worst, worst_seed);
+  endtask
+
+  task automatic test_piece_random();
+    int seeds;
+    if (!$value$plusargs("seeds=%d", seeds)) begin
+      seeds = 1;
+    end
+    run_piece_random(seed, seeds);
+    report_latency();
+  endtask
+
+  // rows of one nonzero in blocks of one pass each, slot k carrying lane k, with a run of empty rows;
+  // a token counts for the window rule at its place in the stream, so a legal run sets no error
+  task automatic run_token_run(int first, int length);
+    spmv_stream work;
+    logic [31:0] value;
+    work = new_stream();
+    for (int block_index = 0; block_index < 4; block_index++) begin
+      spmv_block block;
+      block = new(BLOCK_ROWS * block_index);
+      for (int offset = 0; offset < BLOCK_ROWS; offset++) begin
+        int row;
+        row = BLOCK_ROWS * block_index + offset;
+        if (row < first || row >= first + length) begin
+          add_row(block, offset, 1, 0, 50 + block_index);
+        end
+      end
+      block.add_full_passes();
+      work.add_block(block);
+    end
+    restart_core();
+    expect_read(ADDRESS_WINDOW, 32'(WINDOW_RESET), "WINDOW reset value");
+    run_stream(work, 3000);
+    read_error_register(value);
+    $display("token_runs: %0d empty rows from row %0d, %0d of %0d sums, error register %h", length, first, rs_next, work.expected.size(), value);
+    if (value != 32'd0) begin
+      fail($sformatf("%0d empty rows from row %0d: ERROR reads %h, expected 0", length, first, value));
+    end
+  endtask
+
+  task automatic run_token_runs();
+    int lengths[11];
+    lengths = '{300, 496, 505, 506, 507, 508, 509, 510, 511, 512, 600};
+    // blocks 1 and 2 empty, between two blocks of one nonzero a row
+    run_token_run(256, 512);
+    foreach (lengths[index]) begin
+      run_token_run(296, lengths[index]);
+    end
+  endtask
+
+  task automatic test_token_runs();
+    latency_check = 1'b1;
+    run_token_runs();
+    report_latency();
+  endtask
+
+  // a fabric reset started in steps of a quarter fabric cycle after a core-side read is posted; at the
+  // assertion the master puts four writes to PACE on the bus, the first waiting behind the read's data
+  // phase, in which HWDATA holds other data, so that every write's address phase ends inside the reset;
+  // the read is dropped and the writes are ignored, so no core-side register changes
+  task automatic test_fabric_reset_read();
+    int changed;
+    changed = 0;
+    $display("fabric_reset_read: core_clk %0.3f ns, fabric_clk %0.3f ns", core_period, fabric_period);
+    for (int step = 0; step < 40; step++) begin
+      logic [31:0] window;
+      logic [31:0] value;
+      bit outside;
+      window = 32'(20 + step);
+      expect_write(ADDRESS_WINDOW, window, "WINDOW ahead of a fabric reset");
+      outside = 1'b0;
+      fork
+        begin
+          int writes;
+          fabric_drive_point();
+          ahb_address(1'b0, ADDRESS_NZ_COUNT, 3'd2);
+          @(posedge fabric_clk);
+          -> ahb_address_taken;
+          #(DRIVE_DELAY);
+          ahb_idle();
+          ahb_hwdata = 32'h0000_8F20;
+          wait (!fabric_rst_n);
+          ahb_address(1'b1, ADDRESS_PACE, 3'd2);
+          writes = 0;
+          while (writes < 4) begin
+            @(posedge fabric_clk);
+            if (ahb_hreadyout) begin
+              outside = outside || fabric_rst_n;
+              #(DRIVE_DELAY);
+              ahb_hwdata = PACE_RESET;
+              writes = writes + 1;
+              if (writes < 4) begin
+                ahb_address(1'b1, ADDRESS_PACE, 3'd2);
+              end else begin
+                ahb_idle();
+              end
+            end
+          end
+          @(posedge fabric_clk);
+        end
+        begin
+          @(ahb_address_taken);
+          #(0.1 + step * fabric_period / 4.0);
+          fabric_reset_pulse(FABRIC_RESET_FABRIC_CYCLES);
+        end
+      join
+      if (outside) begin
+        fail($sformatf("bench: step %0d, a write's address phase ended outside the fabric reset", step));
+      end
+      repeat (2) begin
+        @(posedge fabric_clk);
+      end
+      ahb_read(ADDRESS_PACE);
+      value = ahb_rdata;
+      if (ahb_error || value != PACE_RESET) begin
+        changed = changed + 1;
+        fail($sformatf("fabric reset %0d quarter cycles after a read was posted: PACE reads %h, error %b, expected %h", step, value,
+                       ahb_error, PACE_RESET));
+        expect_write(ADDRESS_PACE, PACE_RESET, "PACE");
+      end
+      expect_read(ADDRESS_WINDOW, window, $sformatf("WINDOW after a fabric reset %0d quarter cycles after a read", step));
+      expect_read(ADDRESS_ERROR, 32'd0, $sformatf("ERROR after a fabric reset %0d quarter cycles after a read", step));
+    end
+    $display("fabric_reset_read: PACE changed in %0d of 40 steps", changed);
+  endtask
+
+  // the core clock one step slower than functional, then both clocks at the core's functional period
+  task automatic fabric_reset_read_clocks();
+    real core_functional;
+    real fabric_functional;
+    core_functional = core_period;
+    fabric_functional = fabric_period;
+    core_period = 1.4;
+    test_fabric_reset_read();
+    core_period = core_functional;
+    fabric_period = core_functional;
+    test_fabric_reset_read();
+    fabric_period = fabric_functional;
   endtask
 
   // run selection
@@ -2435,11 +2806,18 @@ module tb_spmv_cluster;
       "registers": begin
         test_registers();
         test_handshake();
+        fabric_reset_read_clocks();
+        test_pace_equal();
       end
       "reset": test_reset();
       "handshake": test_handshake();
       "bist": test_bist();
       "bist_stuck": test_bist_stuck();
+      "pace_equal": test_pace_equal();
+      "piece_latency": test_piece_latency();
+      "piece_random": test_piece_random();
+      "token_runs": test_token_runs();
+      "fabric_reset_read": test_fabric_reset_read();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
