@@ -669,7 +669,7 @@ module spmv_distributor (
   always_ff @(posedge clk) begin
     latency_allowed <= pace_latency <= pace_limit;
     latency_room <= pace_limit - pace_latency;
-    step_limit <= (pace_limit > pace_latency) ? pace_limit - pace_latency : 8'd1;
+    step_limit <= (pace_limit > pace_latency) ? pace_limit - pace_latency : 8'd0;
   end
 
   // lanes used by earlier slots of the beat wait a cycle
