@@ -188,6 +188,7 @@ module spmv_distributor (
   logic [9:0]                high;
   logic                      high_valid;
 
+  logic [3:0]                raise_valid;
   logic [3:0]                check_valid;
   logic [3:0][9:0]           check_sequence;
   logic [9:0]                window_high;
@@ -821,11 +822,14 @@ module spmv_distributor (
     end
   end
 
-  // window rule: a final record W or more below an earlier one
+  // window rule: a final record W or more below an earlier final record or token
+  // tokens raise the highest row but are not checked themselves
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      raise_valid <= '0;
       check_valid <= '0;
     end else begin
+      raise_valid <= send_in_order | send_out_of_order;
       check_valid <= token_mode ? 4'd0 : (send_in_order | send_out_of_order);
     end
   end
@@ -860,9 +864,9 @@ module spmv_distributor (
         logic       highest;
         logic [9:0] step;
         step = check_sequence[c] - window_high;
-        highest = check_valid[c] && (!window_high_valid || ((step != 10'd0) && !step[9]));
+        highest = raise_valid[c] && (!window_high_valid || ((step != 10'd0) && (step <= 10'd512)));
         for (int i = 0; i < 4; i++) begin
-          if (i != c && check_valid[i]) begin
+          if (i != c && raise_valid[i]) begin
             if (i < c) begin
               highest = highest && (check_sequence[c][7:0] > check_sequence[i][7:0]);
             end else begin
