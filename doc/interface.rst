@@ -284,7 +284,9 @@ The rules below apply in this order and use sequence numbers only.
    max(D + min((s - H) mod 1024, PACE_LIMIT - LAT), LAT) and H to s, because the rows between H
    and s leave before s. Admitting any other final record sets D to
    max(D, LAT + (H - s) mod 1024). An in-order final record waits while its new D would exceed
-   PACE_LIMIT, and a final record out of order never waits. After a core reset D is 0 and the
+   PACE_LIMIT, and a final record out of order never waits. A final record behind k records of
+   its lane in the same beat reaches its lane k cycles later, so while D is above 0 it waits
+   while its new D plus k would exceed PACE_LIMIT. After a core reset D is 0 and the
    first final record is in order.
 3. Window. The window rule is checked as given above. This check never holds a record.
 4. x segment. No record or token of a pass enters a lane before the pass's x segment is
@@ -296,8 +298,9 @@ pass's x segment.
 
 Pacing and capacity are flow control only and never change a result. ``nz_ready`` also falls
 while a header waits for the previous pass to finish, while a pointer beat waits because the
-staging and spare registers both hold earlier pointer beats, and for one cycle after a beat has
-waited at admission. The previous pass is finished once every record and pointer of it has
+staging and spare registers both hold earlier pointer beats, for one cycle after a beat has
+waited at admission, and in the cycle after a nonzero beat with two or more records for one lane
+is taken. The previous pass is finished once every record and pointer of it has
 entered its lane and its x segment is loaded, so a header taken in the cycle after a beat with
 records always waits, and ``nz_ready`` is low in the cycle after the header is taken.
 

@@ -184,11 +184,13 @@ Each lane has ROW_SLOTS row slots in flip-flops. A row takes a free slot when it
 of the pass is read from the FIFO and frees it when its piece leaves. A slot holds the row's
 partial-sum address, two parked values with their valid bits, the count of its values inside the
 gather, multiplier and adder, and the flags final and last-seen. The FIFO read waits while no
-slot is free. Before it allocates a slot for a row whose first flag is clear, it also waits
-while a live slot holds the same partial-sum address and until that piece was written at least
-one cycle earlier, because the register file returns the old word on a read in the same cycle as
-a write. The lane writes a piece in the cycle in which it frees the slot, so the write is always
-at least one cycle old when the wait ends.
+slot is free. A piece of a row whose first flag is clear joins the slot that the row's earlier
+piece still holds, so it neither waits for that piece's write nor reads it back, and the slot
+takes the new piece's final flag. Otherwise, and when that slot frees in the same cycle, the
+read waits while a live slot holds the same partial-sum address and until that piece was written
+at least one cycle earlier, because the register file returns the old word on a read in the
+same cycle as a write. The lane writes a piece in the cycle in which it frees the slot, so the
+write is always at least one cycle old when the wait ends.
 
 Every cycle the select stage issues at most one addition, by the first rule that applies. P is
 the product leaving the multiplier and O the value leaving the adder.
@@ -281,17 +283,22 @@ parking, and a parked piece that is complete in the same cycle waits one cycle f
 the cluster testbench stays within the target. ``make lane-latency`` counts, for rows of 1 to 64
 nonzeros taken alone by one lane at one record a cycle, the cycles from the cycle that the row's
 last record is taken to the first cycle of its sum at the lane's port, and the tail from the cycle
-its last product leaves the multiplier to the cycle its sum enters the output queue.
+its last product leaves the multiplier to the cycle its sum enters the output queue. It counts the
+same for rows finished by a second piece right behind their first (48 + 48, 1 + 96 and 1 + 16
+nonzeros), from the second piece's last record.
 
 =========================================== ====== ======== ==========================================
 Path                                        Budget Measured Source
 =========================================== ====== ======== ==========================================
 lane alone, row of 32 or 64 at full rate    32     32       ``make lane-latency``
 lane alone, tail of a row of 32 or 64       22     22       ``make lane-latency``
+lane alone, row finished by a second piece  32     32       ``make lane-latency``
 lane alone, row of one nonzero              11     11       ``make lane-latency``
 cluster, dense-band run                     41     45       ``+test=workload``, row_latency_cycles
 cluster, largest of every run without       56     55       ``+test=latency_random``,
 backpressure                                                row_latency_cycles
+cluster, rows finished by pieces over one   56     46       ``+test=random +seed=2``, its
+to four passes, beats of one lane's records                 ``piece_random`` streams
 =========================================== ====== ======== ==========================================
 
 Before the change of ``runs/23_result_bypass.rst`` the lane took 33 cycles for a long row and
@@ -306,7 +313,10 @@ until the highest admitted row leaves, starting from LAT. A final record in orde
 prediction by the number of rows between it and the highest admitted row, because those rows
 leave before it, capped at PACE_LIMIT - LAT so that a record far ahead can still enter. A
 record reaches the admission point within 2 cycles after it enters the west edge, through the
-cluster input register. A row admitted in order with prediction D' therefore
+cluster input register, and k cycles later when k records of its lane come before it in its
+beat, because a lane takes one record a cycle. The distributor counts those k cycles in its
+pacing test, and the port closes behind such a beat, so that no beat waits behind it in the
+input register. A row admitted in order with prediction D' therefore
 leaves within D' + 2 cycles of its entry, and D' + 2 <= 56 gives PACE_LIMIT = 54. For rows of
 at most three nonzeros, whose stream the output limits, the prediction exceeds their own
 pipeline by 10 cycles, and this margin absorbs the cycles that a final record waits at the
@@ -325,7 +335,12 @@ W <= 16. The reset value
 of W is 16, because a pointer beat of 16 empty rows that are all final places 16 tokens in the
 stream at once, and the window rule needs a window of 16 for them. The testbench run
 ``late_long`` builds the case and measures 54 cycles, since the top-level part of the path takes
-4 to 6 cycles against the budget's 9. W may be raised to 512, the depth of the reorder buffers,
+4 to 6 cycles against the budget's 9. A late final record behind three records of its lane adds
+up to 3 cycles to that part. The run ``piece_latency`` (in ``+test=short``) builds the case with
+the long row's final piece sent as beats of four records of its lane, for final pieces of 16, 48
+and 96 nonzeros, and measures 53 to 54 cycles, because at four records in five cycles the adder
+holds fewer of the row's values when its last product arrives. The bound of this case rests on
+that run, not on the budget. W may be raised to 512, the depth of the reorder buffers,
 for streams that do not need the latency target.
 
 Tokens count from their pointer beat, and leave one a cycle like other sums, so the port takes

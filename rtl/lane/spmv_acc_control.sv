@@ -61,6 +61,8 @@ module spmv_acc_control #(
   logic                 mismatch;
   logic [ROW_SLOTS-1:0] row_match;
   logic                 wait_psum;
+  logic                 join_row;
+  logic [TAGW-1:0]      join_slot;
   logic                 any_free;
   logic [TAGW-1:0]      free_slot;
   logic                 go;
@@ -91,22 +93,35 @@ module spmv_acc_control #(
   end
 
   // partial-sum read hazard
-  // A new row waits while a live slot holds its address. A slot frees in the
-  // cycle of its write, so the write is then at least one cycle old.
+  // A piece of a row whose earlier piece is still in a slot joins that slot, so it
+  // neither waits for the earlier piece's write nor reads it back. Where that slot
+  // finishes in this cycle, or the row starts afresh, the piece waits while the slot
+  // is live. A slot frees in the cycle of its write, so the write is then at least
+  // one cycle old.
   always_comb begin
     for (int s = 0; s < ROW_SLOTS; s++) begin
       row_match[s] = live[s] && (slot_row[s] == head_row);
     end
   end
 
+  always_comb begin
+    join_slot = '0;
+    for (int s = 0; s < ROW_SLOTS; s++) begin
+      if (row_match[s]) begin
+        join_slot = TAGW'(s);
+      end
+    end
+  end
+
+  assign join_row = !head_first && ((row_match & ~finish) != '0);
   assign wait_psum = |row_match;
 
-  assign go = head_valid && !stall && (!new_row || (any_free && !wait_psum));
+  assign go = head_valid && !stall && (!new_row || join_row || (any_free && !wait_psum));
   assign head_pop = go;
-  assign head_tag = new_row ? free_slot : open_slot;
-  assign psum_read = go && new_row && !head_first;
+  assign head_tag = !new_row ? open_slot : (join_row ? join_slot : free_slot);
+  assign psum_read = go && new_row && !head_first && !join_row;
   assign psum_read_addr = head_row;
-  assign side_start = go && ((new_row && !head_first) || (head_token && head_first));
+  assign side_start = go && ((new_row && !head_first && !join_row) || (head_token && head_first));
 
   always_comb begin
     for (int s = 0; s < ROW_SLOTS; s++) begin
@@ -259,6 +274,8 @@ module spmv_acc_control #(
     assert property (@(posedge clk) disable iff (!rst_n) !side_park[s] || !(park0_valid[s] || park1_valid[s]));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(go && new_row) || any_free);
+  assert property (@(posedge clk) disable iff (!rst_n) !(go && new_row && !join_row) || any_free);
+  assert property (@(posedge clk) disable iff (!rst_n) !(go && new_row && join_row) || (closed[join_slot] && !final_flag[join_slot]));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(row_match));
 
 endmodule

@@ -47,7 +47,7 @@ module spmv_distributor (
 );
 
   localparam int SLOT_BITS = 115;
-  localparam int BEAT_BITS = 4 * SLOT_BITS + 6;
+  localparam int BEAT_BITS = 4 * SLOT_BITS + 14;
   localparam int RECORD_BITS = 84;
   localparam int ROW_DEPTH = 2;
 
@@ -164,6 +164,18 @@ module spmv_distributor (
   logic [3:0]                dropped_candidate;
   logic [3:0]                slot_ok;
   logic [3:0]                pace_ok;
+  logic [7:0]                entry_delay;
+  logic [7:0]                head_delay;
+  logic [3:0][1:0]           pace_extra;
+  logic [3:0]                extra_main_ok;
+  logic [3:0][10:0]          room_main_left;
+  logic [3:0]                extra_latency_ok;
+  logic [3:0][7:0]           latency_left;
+  logic [3:0][3:0]           extra_term_ok;
+  logic [3:0][3:0][10:0]     room_term_left;
+  logic                      pace_drained;
+  logic [3:0]                term_zero;
+  logic                      shared_lane;
   logic [3:0]                go;
   logic [3:0]                send;
   logic [3:0]                dropped;
@@ -228,9 +240,10 @@ module spmv_distributor (
     assign beat[128 * k +: 128] = {packed_head[SLOT_BITS * k + 81 +: 34], 13'd0, packed_head[SLOT_BITS * k +: 81]};
   end
 
-  assign packed_in[BEAT_BITS-1 -: 6] = {nz_kind, nz_keep};
+  assign packed_in[BEAT_BITS-1 -: 14] = {nz_kind, nz_keep, entry_delay};
   assign head_kind = packed_head[BEAT_BITS-1 -: 2];
   assign head_keep = packed_head[BEAT_BITS-3 -: 4];
+  assign head_delay = packed_head[BEAT_BITS-7 -: 8];
 
   spmv_dist_skid #(
     .WIDTH    (BEAT_BITS),
@@ -254,7 +267,25 @@ module spmv_distributor (
   // the port closes behind a header or pointer beat that will wait, since row latency counts from the port
   assign tail_kind = packed_tail[BEAT_BITS-1 -: 2];
   assign header_waits = header_seen && !pass_drained;
-  assign port_close = (nz_valid && nz_ready && (((nz_kind == KIND_HEADER) && header_waits) || ((nz_kind == KIND_POINTER) && staging_full)))
+  // the port also closes behind a nonzero beat with several records for one lane, which takes
+  // several cycles, so that the beat behind it is not taken while its records still wait
+  // A record behind earlier records of its lane in the same beat enters its lane a cycle later for
+  // each, counted here as the beat is taken, for the pacing test at admission
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      entry_delay[2 * c +: 2] = 2'd0;
+      for (int i = 0; i < c; i++) begin
+        if (nz_keep[c] && nz_keep[i] && (nz_data[128 * c + 96 +: 2] == nz_data[128 * i + 96 +: 2])) begin
+          entry_delay[2 * c +: 2] = entry_delay[2 * c +: 2] + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign shared_lane = (entry_delay != 8'd0);
+
+  assign port_close = (nz_valid && nz_ready && (((nz_kind == KIND_HEADER) && header_waits) || ((nz_kind == KIND_POINTER) && staging_full)
+                                                || ((nz_kind == KIND_NONZERO) && shared_lane)))
                    || (tail_valid && (((tail_kind == KIND_HEADER) && header_waits) || ((tail_kind == KIND_POINTER) && staging_full)))
                    || (head_valid && !head_pop && (((head_kind == KIND_HEADER) && header_waits) || ((head_kind == KIND_POINTER) && staging_full)))
                    || token_hold
@@ -660,9 +691,10 @@ module spmv_distributor (
           rise_first[c] = 8'(8'd0 - gap[c][i]);
         end
       end
-      pace_ok[c] = latency_allowed && (rise_first[c] <= latency_room) && (11'(up[c]) <= room_main);
+      pace_ok[c] = latency_allowed && extra_latency_ok[c] && (rise_first[c] <= latency_left[c])
+                   && extra_main_ok[c] && (11'(up[c]) <= room_main_left[c]);
       for (int t = 0; t < 4; t++) begin
-        pace_ok[c] = pace_ok[c] && (11'(up[c]) <= room_term[t]);
+        pace_ok[c] = pace_ok[c] && extra_term_ok[c][t] && (11'(up[c]) <= room_term_left[c][t]);
       end
     end
   end
@@ -671,6 +703,22 @@ module spmv_distributor (
     latency_allowed <= pace_latency <= pace_limit;
     latency_room <= pace_limit - pace_latency;
     step_limit <= (pace_limit > pace_latency) ? pace_limit - pace_latency : 8'd0;
+  end
+
+  // the pacing test counts a record's cycles behind earlier records of its lane in the beat, except
+  // once the pacing count has drained, or the record could wait for ever where LAT leaves no room
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      pace_extra[c] = (pace_drained || token_mode) ? 2'd0 : head_delay[2 * c +: 2];
+      extra_main_ok[c] = 11'(pace_extra[c]) <= room_main;
+      room_main_left[c] = room_main - 11'(pace_extra[c]);
+      extra_latency_ok[c] = pace_extra[c] <= latency_room;
+      latency_left[c] = latency_room - 8'(pace_extra[c]);
+      for (int t = 0; t < 4; t++) begin
+        extra_term_ok[c][t] = 11'(pace_extra[c]) <= room_term[t];
+        room_term_left[c][t] = room_term[t] - 11'(pace_extra[c]);
+      end
+    end
   end
 
   // lanes used by earlier slots of the beat wait a cycle
@@ -795,6 +843,7 @@ module spmv_distributor (
         end
       end
       term_next[c] = 11'(pace_latency) + 11'(distance) - 11'd1;
+      term_zero[c] = (term_next[c] == 11'd0);
     end
   end
 
@@ -802,12 +851,14 @@ module spmv_distributor (
     if (!rst_n) begin
       pace_main <= '0;
       pace_term <= '0;
+      pace_drained <= 1'b1;
       room_main <= '0;
       room_term <= '0;
       high_valid <= 1'b0;
       high <= '0;
     end else begin
       pace_main <= main_next;
+      pace_drained <= (main_next == 11'd0) && ((send_out_of_order & ~term_zero) == 4'd0);
       room_main <= room_under(main_next, pace_limit);
       for (int c = 0; c < 4; c++) begin
         pace_term[c] <= send_out_of_order[c] ? term_next[c] : 11'd0;
