@@ -51,6 +51,8 @@ module spmv_regs_ahb (
   logic [31:0] scratch;
   logic        scratch_write_pending;
   logic        read_pending;
+  logic [3:0]  address_index;
+  logic        address_write;
   logic        request_load;
   logic        request_clk;
   logic        scratch_enable;
@@ -161,13 +163,17 @@ module spmv_regs_ahb (
   always_ff @(posedge fabric_clk) begin
     if (state == StateIdle || state == StateError2) begin
       if (transfer && core_hit) begin
-        core_req_index <= word_index[3:0];
-        core_req_write <= ahb_hwrite;
+        address_index <= word_index[3:0];
+        address_write <= ahb_hwrite;
       end
     end
   end
 
+  // The address phase is kept apart from the request fields, because an ignored address phase
+  // during a fabric reset must not change the fields of a dropped request that the core still sees.
   always_ff @(posedge request_clk) begin
+    core_req_index <= address_index;
+    core_req_write <= address_write;
     core_req_wdata <= ahb_hwdata;
   end
 
