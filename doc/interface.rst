@@ -521,7 +521,8 @@ where 0 is the word with every even bit 1 and every odd bit 0 and 1 its compleme
 cycles to clear the fail flags and 8 to drain the compare pipeline, ``mbist_done`` rises within
 6,000 ``core_clk`` cycles after the rising edge of ``mbist_en``. The testbench run
 ``+test=bist`` measures 5,133.
-``mbist_fail`` rises with it when any macro failed, and BIST_FAIL then shows which macros
+``mbist_fail`` rises one cycle ahead of it when any macro failed, so that STATUS never shows
+``mbist_done`` without the run's result, and BIST_FAIL then shows which macros
 failed. When ``mbist_en`` falls, ``mbist_done`` and ``mbist_fail`` go low at the next edge and
 the macros return to their functions. BIST_FAIL keeps its map until the next run starts.
 

@@ -126,12 +126,16 @@ module spmv_mbist (
             end
           end
 
+          // The result is set a cycle ahead of done, because the register block samples the
+          // two through separate synchronizers and must never see done with a stale result.
           StateDrain: begin
             wait_count <= wait_count + 4'd1;
+            if (wait_count == DrainCycles - 4'd2) begin
+              mbist_fail <= |(fail_map | fail_now);
+            end
             if (wait_count == DrainCycles - 4'd1) begin
               state <= StateDone;
               mbist_done <= 1'b1;
-              mbist_fail <= |fail_map;
             end
           end
 
