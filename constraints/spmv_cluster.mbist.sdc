@@ -21,8 +21,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 # memory test mode: scan capture off
 set_case_analysis 0 [get_ports scan_mode]
-# memory test mode: the controller runs its march
-set_case_analysis 1 [get_ports mbist_en]
+# memory test mode: mbist_en is left free, so that its rising edge, which starts the march and
+# closes the stream ports, is timed at core_clk against its port budget
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

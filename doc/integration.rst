@@ -161,9 +161,9 @@ fabric_clk 600 ps   600 ps   3,000 ps ``scan_in[19]``, ``scan_out[19]``
 In func and mbist ``core_clk`` has a period of 1,250 ps and ``fabric_clk`` of 2,000 ps. In shift
 both have 10,000 ps, and every port takes 30% of it. The test ports take 30% of their clock's
 period in every mode. Case analysis holds ``scan_en``, ``scan_mode`` and ``mbist_en`` at 0 in
-func, ``scan_en`` and ``scan_mode`` at 0 and ``mbist_en`` at 1 in mbist, and ``scan_mode`` at 1
-in shift. A port held by case analysis has no timed path in that mode, so ``mbist_en`` and
-``scan_en`` are timed in shift alone. In shift ``scan_en`` has its budget against both clocks,
+func, ``scan_en`` and ``scan_mode`` at 0 in mbist, and ``scan_mode`` at 1 in shift. A port held
+by case analysis has no timed path in that mode, so ``scan_en`` is timed in shift alone, and
+``mbist_en`` in mbist, at ``core_clk``, and in shift. In shift ``scan_en`` has its budget against both clocks,
 since it reaches the registers of both domains, and is timed to every SE and TE pin of the
 cluster and to the lanes' ``scan_en`` pins, whose checks the lanes' timing views carry. Every mode limits the transition on clock paths to 90 ps.
 ``core_rst_n`` and ``fabric_rst_n`` have no external delay, and their paths into the reset
@@ -381,12 +381,13 @@ the registers STATUS and BIST_FAIL. A run goes as follows:
    has been delivered and no beat is offered.
 #. Raise ``mbist_en``. The run starts at its rising edge. If it is already high when the core
    reset ends, it must fall and rise again. ``mbist_en`` is taken by ``core_clk`` flip-flops
-   without a synchronizer, so it must be driven from ``core_clk`` logic. Note that its budget is
-   timed in shift alone, because case analysis holds it in func and mbist.
+   without a synchronizer, so it must be driven from ``core_clk`` logic, within its budget of
+   375 ps, which the mbist mode times.
 #. From the fourth ``core_clk`` edge after ``mbist_en`` rises until it falls, ``nz_ready`` and
    ``x_ready`` are low and the BIST controller owns every macro. The registers stay accessible.
 #. ``mbist_done`` rises 5,133 ``core_clk`` cycles after the rising edge of ``mbist_en``, at most
-   6,000 as specified, and ``mbist_fail`` rises with it when any macro failed. Both stay high
+   6,000 as specified, and ``mbist_fail`` rises one cycle ahead of it when any macro failed, so
+   that STATUS never shows ``mbist_done`` without the result. Both stay high
    while ``mbist_en`` is high, and STATUS bits 1 and 2 show them in the fabric domain.
 #. Read BIST_FAIL, in which bit 5k+m is macro m of lane k and bits 20 to 22 are the top's
    row-pointer buffer and its even and odd reorder buffers.

@@ -98,8 +98,11 @@ Mode  Clocks                                Held by case analysis
 ===== ===================================== ======================================
 func  core_clk 1.25 ns, fabric_clk 2.0 ns   scan_en 0, scan_mode 0, mbist_en 0
 shift both clock ports at 10 ns (100 MHz)   scan_mode 1
-mbist core_clk 1.25 ns, fabric_clk 2.0 ns   scan_en 0, scan_mode 0, mbist_en 1
+mbist core_clk 1.25 ns, fabric_clk 2.0 ns   scan_en 0, scan_mode 0
 ===== ===================================== ======================================
+
+The mbist mode leaves ``mbist_en`` free, so that its rising edge, which starts the controller and
+closes the stream ports, is timed at ``core_clk`` with its port budget at every corner.
 
 Both levels' shift modes time ``scan_en`` as a port with the mode's budget of 30%, so its network
 to every SE pin and clock gate is timed in the whole sign-off runs at SS, TT and FF. At the top it
