@@ -118,6 +118,7 @@ module tb_spmv_cluster;
   int rs_stall_percent;
   longint nz_accept[int];
   longint x_accept[int];
+  longint sum_leave[int];
   bit sums_judged;
   bit latency_check;
   int latency_max;
@@ -240,6 +241,7 @@ module tb_spmv_cluster;
       return;
     end
     entry = stream.expected[rs_next];
+    sum_leave[rs_next] = cycle;
     rs_next = rs_next + 1;
     if (data[95:64] != entry.row) begin
       fail($sformatf("row sum %0d: row index %0d, expected row %0d (sum %h, expected %h)", rs_next - 1, data[95:64], entry.row, data[63:0], entry.sum));
@@ -471,6 +473,7 @@ module tb_spmv_cluster;
     rs_next = 0;
     nz_accept.delete();
     x_accept.delete();
+    sum_leave.delete();
     latency_block = -1;
     latency_reference = -1;
     sequence_reference = -1;
@@ -2273,18 +2276,22 @@ module tb_spmv_cluster;
   task automatic run_bist(logic [22:0] expected_fail);
     int waited;
     bit fail_before;
+    bit fail_two_before;
     @(negedge core_clk);
     mbist_en = 1'b1;
     offer_in_bist();
     bist_running = 1'b1;
     waited = 0;
     fail_before = 1'b0;
+    fail_two_before = 1'b0;
     while (!mbist_done && waited < 20000) begin
+      fail_two_before = fail_before;
       fail_before = mbist_fail;
       @(posedge core_clk);
       waited = waited + 1;
     end
-    $display("bist: mbist_done after %0d cycles, mbist_fail %b, a cycle before %b", waited, mbist_fail, fail_before);
+    $display("bist: mbist_done after %0d cycles, mbist_fail %b, a cycle before %b, two cycles before %b", waited, mbist_fail, fail_before,
+             fail_two_before);
     if (!mbist_done || waited > 6000) begin
       fail($sformatf("mbist_done rose %0d cycles after mbist_en, limit 6000", waited));
     end
@@ -2295,6 +2302,10 @@ module tb_spmv_cluster;
     // before done
     if (expected_fail != 23'd0 && mbist_done && !fail_before) begin
       fail("mbist_done rose while mbist_fail was still low in the cycle before, so STATUS can read done without fail");
+    end
+    // and it rises exactly one cycle ahead
+    if (mbist_done && fail_two_before) begin
+      fail("mbist_fail was high two cycles before mbist_done rose, expected one cycle ahead of it");
     end
     expect_read(ADDRESS_BIST_FAIL, 32'(expected_fail), "BIST_FAIL");
     expect_read(ADDRESS_STATUS, {29'd0, expected_fail != 23'd0, 2'b11}, "STATUS after BIST");
@@ -2396,15 +2407,74 @@ module tb_spmv_cluster;
     return block;
   endfunction
 
+  // rows of lane 0 up to row 127 with two nonzeros each, in a pass of their own sent four records a
+  // beat, so every final record of it is in order and behind a record of its lane; the other rows
+  // with one nonzero in a second pass over the block
+  function automatic spmv_block lane_beat_block(int block_row, int segment);
+    spmv_block block;
+    block = new(block_row);
+    for (int offset = 0; offset < BLOCK_ROWS; offset++) begin
+      if (offset < 128 && offset % LANES == 0) begin
+        add_row(block, offset, 2, 0, segment);
+      end else begin
+        add_row(block, offset, 1, 0, segment + 1);
+      end
+    end
+    block.add_pass(segment, 0, 127, 1'b1);
+    block.add_pass(segment + 1, 0, BLOCK_ROWS - 1);
+    return block;
+  endfunction
+
+  // in-order final records of the pass whose header is beat first with an earlier record of their
+  // lane in their beat; the block's first final record is in order
+  function automatic int lane_followers(spmv_stream work, spmv_block block, int first);
+    int seen[int];
+    int high;
+    int followers;
+    high = -1;
+    followers = 0;
+    for (int index = first + 1; index < work.nz.size() && work.nz[index].kind != KIND_HEADER; index++) begin
+      if (work.nz[index].kind != KIND_NONZERO) begin
+        continue;
+      end
+      for (int slot = 0; slot < LANES; slot++) begin
+        int offset;
+        bit behind;
+        if (!work.nz[index].keep[slot]) begin
+          continue;
+        end
+        offset = int'(work.nz[index].data[128 * slot + 96 +: 32]) - block.block_row;
+        seen[offset] = seen.exists(offset) ? seen[offset] + 1 : 1;
+        behind = 1'b0;
+        for (int earlier = 0; earlier < slot; earlier++) begin
+          if (work.nz[index].keep[earlier] && work.nz[index].data[128 * earlier + 96 +: 2] == 2'(offset)) begin
+            behind = 1'b1;
+          end
+        end
+        if (seen[offset] == block.rows[offset].size() && offset > high) begin
+          high = offset;
+          if (behind) begin
+            followers = followers + 1;
+          end
+        end
+      end
+    end
+    return followers;
+  endfunction
+
   // LAT equal to PACE_LIMIT: an in-order final record never waits, and a late one holds those behind it
   // only until D is back at PACE_LIMIT; each value after both resets, on in-order rows, a late long row
-  // and a pass of tokens
+  // and a pass of tokens. Then, with W at 256, beats of lane 0's records alone: an in-order final record
+  // behind one of its lane waits for D to reach 0, and admitting it sets D to LAT, so n of them take at
+  // least (n - 1) LAT cycles from the pass's header to the last sum of their rows.
   task automatic test_pace_equal();
     logic [31:0] paces[6];
     paces = '{32'h0000_0000, 32'h0000_0101, 32'h0000_0F0F, 32'h0000_1010, 32'h0000_2929, 32'h0000_3636};
     foreach (paces[index]) begin
       spmv_stream work;
       spmv_block block;
+      spmv_block lane_block;
+      int followers;
       int failed;
       restart_core(1'b1);
       failed = errors;
@@ -2422,25 +2492,50 @@ module tb_spmv_cluster;
       expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the stream");
       $display("pace_equal: PACE %h, %0d of %0d beats and %0d of %0d sums taken, %0d errors", paces[index], nz_next, work.nz.size(),
                rs_next, work.expected.size(), errors - failed);
+
+      expect_write(ADDRESS_WINDOW, 32'd256, "WINDOW");
+      work = new_stream();
+      work.window = 256;
+      lane_block = lane_beat_block(1024, 5);
+      work.add_block(lane_block);
+      followers = lane_followers(work, lane_block, 0);
+      run_stream(work, 3000);
+      expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the lane 0 stream");
+      if (paces[index][7:0] == paces[index][15:8] && nz_accept.exists(0) && sum_leave.exists(124)) begin
+        int taken;
+        int least;
+        taken = int'(sum_leave[124] - nz_accept[0]);
+        least = (followers - 1) * int'(paces[index][7:0]);
+        $display("pace_equal: PACE %h, %0d final records behind one of their lane, %0d cycles from the header to row 124, at least %0d",
+                 paces[index], followers, taken, least);
+        if (taken < least) begin
+          fail($sformatf("PACE %h: %0d final records behind a record of their lane left in %0d cycles, the pacing rule needs at least %0d",
+                         paces[index], followers, taken, least));
+        end
+      end
     end
   endtask
 
-  // rows in groups of 16, each group in two passes: the first with rows of one nonzero and the group's
-  // last row with 48, first set and final clear; the second with that row alone and 48 more, four
-  // records a beat if one_lane is set
-  function automatic spmv_block second_piece_block(int block_row, int segment, bit one_lane);
+  // rows in groups of 16, each group in two passes: the first with rows of one nonzero and a long row
+  // with first_count, first set and final clear; the second with that row alone and 48 more, four
+  // records a beat if one_lane is set; the long row is one of the group's last four, in lane
+  // (group mod 4). A first piece of 64 outlasts the load of the next pass's x segment, so the second
+  // piece enters its lane right behind it.
+  function automatic spmv_block second_piece_block(int block_row, int segment, bit one_lane, int first_count);
     spmv_block block;
     block = new(block_row);
     for (int group = 0; group < BLOCK_ROWS / 16; group++) begin
-      int last;
-      last = 16 * group + 15;
-      for (int offset = 16 * group; offset < last; offset++) begin
-        add_row(block, offset, 1, 0, segment + 2 * group);
+      int long_row;
+      long_row = 16 * group + 12 + group % LANES;
+      for (int offset = 16 * group; offset < 16 * group + 16; offset++) begin
+        if (offset != long_row) begin
+          add_row(block, offset, 1, 0, segment + 2 * group);
+        end
       end
-      add_row(block, last, 48, 0, segment + 2 * group);
-      add_row(block, last, 48, 0, segment + 2 * group + 1);
-      block.add_pass(segment + 2 * group, 16 * group, last);
-      block.add_pass(segment + 2 * group + 1, last, last, one_lane);
+      add_row(block, long_row, first_count, 0, segment + 2 * group);
+      add_row(block, long_row, 48, 0, segment + 2 * group + 1);
+      block.add_pass(segment + 2 * group, 16 * group, 16 * group + 15);
+      block.add_pass(segment + 2 * group + 1, long_row, long_row, one_lane);
     end
     return block;
   endfunction
@@ -2479,8 +2574,8 @@ module tb_spmv_cluster;
     expect_read(ADDRESS_WINDOW, 32'(WINDOW_RESET), "WINDOW reset value");
     expect_read(ADDRESS_PACE, PACE_RESET, "PACE reset value");
     work = new_stream();
-    work.add_block(second_piece_block(0, 100, 1'b1));
-    work.add_block(second_piece_block(256, 140, 1'b0));
+    work.add_block(second_piece_block(0, 100, 1'b1, 48));
+    work.add_block(second_piece_block(256, 140, 1'b0, 64));
     work.add_block(late_piece_block(512, 96, 180));
     work.add_block(late_piece_block(768, 48, 182));
     work.add_block(late_piece_block(1024, 16, 184));
