@@ -33,6 +33,8 @@ export CORE_AREA = 0 0 141.696 88.56
 export FOOTPRINT_TCL = $(LANE_FLOW_DIR)/floorplan.tcl
 export LANE_UTILIZATION = 0.52
 export LANE_ASPECT = 1.6
+# outline frozen at the RTL freeze, the size derived from that netlist
+export LANE_OUTLINE = 141.696 88.56
 export LANE_MULTIPLIER_DENSITY = 0.45
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.5

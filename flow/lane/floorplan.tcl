@@ -135,6 +135,14 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 set height [snap $height $row_height]
 set width [snap [expr {$aspect * $height}] $site_width]
+
+# The outline was frozen at the RTL freeze, so a later netlist keeps it and the derived size is
+# only reported, which shows how far the netlist has moved from the one that set it.
+if {[info exists ::env(LANE_OUTLINE)] && $::env(LANE_OUTLINE) ne ""} {
+  utl::info FLW 803 [format "lane core derived from this netlist %.3f x %.3f um, outline kept at %s um" \
+    $width $height [join $::env(LANE_OUTLINE) " x "]]
+  lassign $::env(LANE_OUTLINE) width height
+}
 set blocked [blocked_area [macro_plan $width $height] $width $height]
 set start_utilization [expr {$cell_area / ($width * $height - $blocked)}]
 utl::info FLW 802 [format "lane core %.3f x %.3f um: cells %.1f um2 (%d flops as scan flops), macros and halos %.1f um2, utilization %.3f" \
