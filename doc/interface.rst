@@ -578,11 +578,10 @@ scan_out       out   4     scan chain outputs
 A read compare is made one cycle after the read, so a fail flag shows at most two cycles after
 the read operation reaches the lane's macro wrapper. The lane registers its bist_* inputs once,
 so a fail flag shows at most three cycles after a read-compare at its pins. ``nz_last`` is set
-on every token.
+on every token. The top's scan ports carry lane k's chains on bits 4k+3 to 4k and the top's own
+four chains on bits 19 to 16.
 
 The top keeps three rules at the lane's inputs: the records and tokens of a pass follow the last
 write of its segment, a buffer is written only after every record and token of the pass two
 before has reported ``x_rd_done``, and a row address starts a row afresh only after its previous
-final sum has left on ``sum_data``. The top's
-scan ports carry lane k's chains on bits 4k+3 to 4k and the top's own four chains on bits 19 to
-16.
+final sum has left on ``sum_data``.
