@@ -3,32 +3,32 @@ spmv_cluster,bench_cycles,27101
 spmv_cluster,bench_nonzeros_per_cycle,4
 spmv_cluster,bench_row_latency_cycles,45
 spmv_cluster,bench_stream_nonzeros_per_cycle,3.9485
-spmv_cluster,cell_area_um2,5929.63
+spmv_cluster,cell_area_um2,6089.67
 spmv_cluster,core_area_um2,79958.8
 spmv_cluster,die_area_um2,80000
-spmv_cluster,excepted_endpoints,6922
-spmv_cluster,exceptions,25
-spmv_cluster,hold_slack_ns,0.012574
+spmv_cluster,excepted_endpoints,6944
+spmv_cluster,exceptions,24
+spmv_cluster,hold_slack_ns,0.012155
 spmv_cluster,max_delays_ns,1.25
 spmv_cluster,period_ns,1.25
-spmv_cluster,power_mw,134.558
-spmv_cluster,setup_slack_ns,0.039262
-spmv_cluster,synth_cells,27051
-spmv_cluster,timed_endpoints,49102
-spmv_cluster,wire_length_um,494175
+spmv_cluster,power_mw,135.503
+spmv_cluster,setup_slack_ns,0.033772
+spmv_cluster,synth_cells,27704
+spmv_cluster,timed_endpoints,49266
+spmv_cluster,wire_length_um,515367
 spmv_lane,bench_cycles,27101
 spmv_lane,bench_nonzeros_per_cycle,4
 spmv_lane,bench_row_latency_cycles,45
 spmv_lane,bench_stream_nonzeros_per_cycle,3.9485
-spmv_lane,cell_area_um2,4373.26
+spmv_lane,cell_area_um2,4438.41
 spmv_lane,core_area_um2,12548.6
 spmv_lane,die_area_um2,12548.6
 spmv_lane,excepted_endpoints,0
 spmv_lane,exceptions,6
-spmv_lane,hold_slack_ns,0.018061
+spmv_lane,hold_slack_ns,0.017337
 spmv_lane,period_ns,1.25
-spmv_lane,power_mw,29.076
-spmv_lane,setup_slack_ns,0.153411
-spmv_lane,synth_cells,24279
-spmv_lane,timed_endpoints,38226
-spmv_lane,wire_length_um,258520
+spmv_lane,power_mw,29.2441
+spmv_lane,setup_slack_ns,0.138877
+spmv_lane,synth_cells,24355
+spmv_lane,timed_endpoints,37702
+spmv_lane,wire_length_um,260622
