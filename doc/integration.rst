@@ -39,7 +39,7 @@ the runs recorded, and copies a file only if they are equal. Each level's folder
 ``SHA256SUMS``. The check was seen to fail on a GDS with one byte changed, on a missing run, and
 on a file that a run did not record. The database and the netlist are not recorded by the runs,
 so they are hashed into the manifest without that comparison. On the build of ``make signoff`` on
-commit 8fe5e21 (Release 1.3), ``make handoff`` copied 14 files for each level, and both manifests
+commit ffc997d (Release 1.5), ``make handoff`` copied 14 files for each level, and both manifests
 record their run's verdict, PASS.
 
 Each Liberty view is written in a session with its corner alone loaded, from constraints without
@@ -61,37 +61,37 @@ The cluster's Liberty views are what integration times the cluster by. ``make po
 its ports with the slow and the fast view against flat timing of the cluster with its four
 lanes, both on the whole sign-off runs' parasitics, in func mode, with port delays of 0 ps from
 the edge at the clock port, BUFx4 drivers and 10 fF loads (``scripts/port_model_compare.py``,
-on the layouts of ``make signoff`` on commit 8fe5e21). An input's setup slack is the largest
+on the layouts of ``make signoff`` on commit ffc997d). An input's setup slack is the largest
 external delay it allows, and a negative hold slack the least external delay it needs. The
 check fails above 5 ps of difference.
 
 ===========  =====  ========================  =========  ==========  =================
 check        ports  quantity                  flat (ps)  model (ps)  model - flat (ps)
 ===========  =====  ========================  =========  ==========  =================
-setup at SS  nz_*   input to register slack   1100.2     1100.2      0.0
-setup at SS  nz_*   register to output slack  382.9      381.7       -1.2
-setup at SS  nz_*   clock to output           827.1      828.3       1.2
-setup at SS  x_*    input to register slack   1141.7     1141.2      -0.5
-setup at SS  x_*    register to output slack  336.5      335.7       -0.8
-setup at SS  x_*    clock to output           873.5      874.3       0.8
-setup at SS  rs_*   input to register slack   1073.4     1072.9      -0.5
-setup at SS  rs_*   register to output slack  267.9      266.6       -1.3
-setup at SS  rs_*   clock to output           942.1      943.4       1.3
-setup at SS  ahb_*  input to register slack   1408.3     1408.1      -0.2
-setup at SS  ahb_*  register to output slack  1685.8     1685.8      0.0
-setup at SS  ahb_*  clock to output           274.2      274.2       0.0
-hold at FF   nz_*   input to register slack   -230.4     -230.2      0.2
-hold at FF   nz_*   register to output slack  329.1      329.1       0.0
-hold at FF   nz_*   clock to output           339.1      339.1       0.0
-hold at FF   x_*    input to register slack   -226.3     -226.0      0.3
-hold at FF   x_*    register to output slack  389.8      389.7       -0.1
-hold at FF   x_*    clock to output           399.8      399.7       -0.1
-hold at FF   rs_*   input to register slack   -219.8     -219.4      0.4
-hold at FF   rs_*   register to output slack  312.0      311.9       -0.1
-hold at FF   rs_*   clock to output           322.0      321.9       -0.1
-hold at FF   ahb_*  input to register slack   -16.9      -16.9       0.0
-hold at FF   ahb_*  register to output slack  75.0       74.9        -0.1
-hold at FF   ahb_*  clock to output           85.0       84.9        -0.1
+setup at SS  nz_*   input to register slack   1096.2     1095.6      -0.6
+setup at SS  nz_*   register to output slack  281.6      281.2       -0.4
+setup at SS  nz_*   clock to output           928.4      928.8       0.4
+setup at SS  x_*    input to register slack   1106.8     1106.5      -0.3
+setup at SS  x_*    register to output slack  286.5      286.0       -0.5
+setup at SS  x_*    clock to output           923.5      924.0       0.5
+setup at SS  rs_*   input to register slack   1164.4     1163.0      -1.4
+setup at SS  rs_*   register to output slack  328.2      327.2       -1.0
+setup at SS  rs_*   clock to output           881.8      882.8       1.0
+setup at SS  ahb_*  input to register slack   1451.8     1451.7      -0.1
+setup at SS  ahb_*  register to output slack  1645.7     1645.4      -0.3
+setup at SS  ahb_*  clock to output           314.3      314.6       0.3
+hold at FF   nz_*   input to register slack   -209.0     -208.6      0.4
+hold at FF   nz_*   register to output slack  373.5      373.4       -0.1
+hold at FF   nz_*   clock to output           383.5      383.4       -0.1
+hold at FF   x_*    input to register slack   -209.9     -209.7      0.2
+hold at FF   x_*    register to output slack  374.3      374.1       -0.2
+hold at FF   x_*    clock to output           384.3      384.1       -0.2
+hold at FF   rs_*   input to register slack   -208.5     -207.1      1.4
+hold at FF   rs_*   register to output slack  328.1      328.0       -0.1
+hold at FF   rs_*   clock to output           338.1      338.0       -0.1
+hold at FF   ahb_*  input to register slack   -29.3      -29.3       0.0
+hold at FF   ahb_*  register to output slack  100.6      100.6       0.0
+hold at FF   ahb_*  clock to output           110.6      110.6       0.0
 ===========  =====  ========================  =========  ==========  =================
 
 Placement
@@ -113,23 +113,23 @@ and a 0.024 by 0.084 um shape on M5 on the north edge. The pins of ``nz_data``, 
 the routed DEF of each level and writes its pins by bus, edge and layer, with the first and last
 offset and the pitch, to ``build/doc/pins_cluster.rst`` and ``build/doc/pins_lane.rst``. An offset is the distance in um
 along the edge from the die's lower left corner to the pin's centre. The cluster's 1,070 signal
-pins in the routed layout of ``make signoff`` on commit d1d226d are grouped
+pins in the routed layout of ``make signoff`` on commit ffc997d are grouped
 below by interface.
 
 ===== ===== ===== ===================== ===============================================================
 Edge  Layer Pins  Offsets, um           Ports
 ===== ===== ===== ===================== ===============================================================
 west  M4    129   355.212 to 367.500    ``nz_data[127:0]``, ``nz_keep[0]``
-west  M4    129   257.964 to 279.948    ``nz_data[255:128]``, ``nz_keep[1]``
-west  M4    262   185.676 to 213.996    ``nz_valid``, ``nz_ready``, ``nz_kind``, ``x_data``, ``x_valid``,
+west  M4    129   257.964 to 272.268    ``nz_data[255:128]``, ``nz_keep[1]``
+west  M4    262   185.676 to 210.732    ``nz_valid``, ``nz_ready``, ``nz_kind``, ``x_data``, ``x_valid``,
                                         ``x_ready``
-west  M4    129   169.932 to 182.700    ``nz_data[383:256]``, ``nz_keep[2]``
+west  M4    129   169.068 to 182.700    ``nz_data[383:256]``, ``nz_keep[2]``
 west  M4    129   73.260 to 85.548      ``nz_data[511:384]``, ``nz_keep[3]``
-north M5    88    2.028 to 36.588       ``ahb_*`` other than those of the next row, ``fabric_clk``, ``fabric_rst_n``
+north M5    88    2.028 to 63.852       ``ahb_*`` other than those of the next row, ``fabric_clk``, ``fabric_rst_n``
 north M5    27    96.780 to 99.564      ``ahb_hprot``, ``ahb_hburst``, ``ahb_haddr[31:12]``
 north M5    46    100.236 to 197.964    ``core_rst_n``, ``scan_*``, ``mbist_*``
 north M5    1     100.620               ``core_clk``, above the lanes' clock pins
-east  M4    130   197.580 to 209.964    ``rs_ready``, ``rs_valid``, ``rs_data``
+east  M4    130   197.484 to 209.868    ``rs_ready``, ``rs_valid``, ``rs_data``
 ===== ===== ===== ===================== ===============================================================
 
 The nonzero pins of slot k lie level with the upper part of lane k, lane 0 being the
@@ -186,11 +186,11 @@ one vertical line below the ``core_clk`` pin and are driven from a spine of fixe
 beside each pin, a driver for each pair of taps and a root between the pairs ("Ogaki-SpMV cluster
 plan", section Top tree and spine). Where a routed clock wire of the top
 has to run round a lane, the layout's ECO gives the net a second driver ("Ogaki-SpMV cluster
-plan", section Transition limit); in this layout two nets have one. The slowest clock pin reads
-76.6 ps at SS at the top and 71.1 ps in the lane (``make clock-slew``). ``make clock-report``
+plan", section Transition limit); in this layout two nets have them, one net with two. The
+slowest clock pin reads 80.0 ps at SS at the top and 73.0 ps in the lane (``make clock-slew``). ``make clock-report``
 measures the arrival of the rising edge at the clock pins of the registers that capture the
 inputs or launch the outputs of each port group, and at every register of each clock. It reads
-the routed cluster (``6_final.def`` of the layout of ``make signoff`` on commit d1d226d) with
+the routed cluster (``6_final.def`` of the layout of ``make signoff`` on commit ffc997d) with
 the parasitics of that layout's whole sign-off run, the lanes by their Liberty views, and the
 constraints of each mode, at SS and at FF. The figures below are late arrivals in ps, from the
 cluster's clock pin and including the constraints' 5% late derate. Skew is the latest arrival
@@ -200,18 +200,18 @@ less the earliest. Rows are in func unless another mode is named.
 Registers                                    Clock      Count SS    SS    SS    SS    FF    FF    FF    FF
                                                               min   mean  max   skew  min   mean  max   skew
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
-nonzero stream, ``nz_*``                     core_clk   973   492.9 514.7 532.0 39.0  278.5 292.3 303.9 25.4
-x load, ``x_*``                              core_clk   270   492.9 514.5 523.1 30.1  278.5 288.4 296.0 17.4
-row sums, ``rs_*``                           core_clk   198   490.2 511.5 517.6 27.4  275.1 287.2 297.6 22.5
-all port registers above                     core_clk   1,439 490.2 514.3 532.0 41.8  275.1 290.9 303.9 28.8
-``scan_*``, ``mbist_en``, in shift           core_clk   33    468.7 493.5 522.5 53.8  269.3 279.9 305.2 35.9
-``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     468.7 484.8 501.0 32.3  272.4 284.1 295.8 23.4
-every register                               core_clk   6,023 468.6 510.3 532.5 63.9  264.7 289.4 307.4 42.7
-clock pins of the lanes                      core_clk   4     254.2 262.1 270.0 15.7  148.3 155.6 162.9 14.6
-clock pins of the top's memory macros        core_clk   3     477.7 493.2 517.3 39.6  269.2 281.5 302.0 32.8
-AHB-Lite, ``ahb_*``                          fabric_clk 91    97.1  107.6 117.1 20.0  49.4  54.8  60.0  10.6
-``scan_*[19]``, in shift                     fabric_clk 2     99.5  107.4 115.3 15.9  51.4  54.8  58.2  6.8
-every register                               fabric_clk 103   97.1  106.4 117.1 20.0  49.4  54.2  60.0  10.6
+nonzero stream, ``nz_*``                     core_clk   983   503.9 512.6 545.0 41.1  286.8 293.2 306.9 20.1
+x load, ``x_*``                              core_clk   270   505.7 510.9 525.7 20.0  284.0 289.0 300.1 16.0
+row sums, ``rs_*``                           core_clk   198   469.4 501.4 525.7 56.3  260.4 282.2 292.3 32.0
+all port registers above                     core_clk   1,449 469.4 510.8 545.0 75.6  260.4 290.9 306.9 46.6
+``scan_*``, ``mbist_en``, in shift           core_clk   33    469.4 504.2 522.9 53.5  260.4 283.5 300.8 40.5
+``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     500.2 507.6 515.1 15.0  281.1 284.7 288.3 7.2
+every register                               core_clk   6,044 451.9 511.1 549.8 97.9  252.1 288.3 311.1 59.0
+clock pins of the lanes                      core_clk   4     252.3 259.5 266.7 14.3  147.2 153.8 160.4 13.3
+clock pins of the top's memory macros        core_clk   3     513.1 530.3 560.5 47.3  283.4 295.5 316.9 33.5
+AHB-Lite, ``ahb_*``                          fabric_clk 91    121.2 123.1 125.3 4.1   61.6  63.3  64.5  2.9
+``scan_*[19]``, in shift                     fabric_clk 2     122.9 122.9 122.9 0.0   62.8  63.5  64.1  1.4
+every register                               fabric_clk 108   121.2 123.0 125.3 4.1   61.6  63.3  64.5  2.9
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 The chains of lanes 0 to 3 begin and end at the lanes' pins, so their scan ports count with the
@@ -255,7 +255,7 @@ These lengths clear every pipeline and handshake that each reset must clear, as 
 plan ("Ogaki-SpMV cluster plan", section Minimum reset lengths). The testbench's reset run
 (``+test=reset``) applies each reset alone in mid-traffic and both together at these lengths,
 with an access and a beat in the first cycle after each reset ends, and passes on the current
-RTL in the whole sign-off run of ``make signoff`` on commit 8fe5e21. A core reset follows
+RTL in the whole sign-off run of ``make signoff`` on commit ffc997d. A core reset follows
 every memory BIST run before the next stream.
 
 Power
@@ -300,7 +300,7 @@ at least the specification's power for the drop analysis (2.6 mW per 64x256, 1.8
 Drop at the workload's power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Static drop from the whole sign-off runs of ``make signoff`` on commit d1d226d, at the power of
+Static drop from the whole sign-off runs of ``make signoff`` on commit ffc997d, at the power of
 the dense-band run (``+test=workload``), each level fed at the points that
 ``signoff/spmv_cluster.bumps.toml`` or the lane's M6 pins give. The 1.25 times figures are the
 same drop scaled, since static drop is linear in current. The lane's drop adds to the cluster's
@@ -311,8 +311,8 @@ Rail  Level  Drop           Worst location                        x 1.25    Lane
 ===== ====== ============== ===================================== ========= =====================
 VDD   lane   0.376%, 2.6 mV x buffer A's pins (44, 65)            0.470%    1.56% of 3%
 VSS   lane   0.373%, 2.6 mV x buffer A's pins (44, 65)            0.466%    1.68% of 3%
-VDD   top    0.871%, 6.1 mV row-pointer buffer (4, 300)           1.089%
-VSS   top    0.972%, 6.8 mV row-pointer buffer (4, 300)           1.215%
+VDD   top    0.869%, 6.1 mV row-pointer buffer (4, 300)           1.086%
+VSS   top    0.969%, 6.8 mV row-pointer buffer (4, 300)           1.211%
 ===== ====== ============== ===================================== ========= =====================
 
 Limits: 0.8% for the lane and 1.6% for the cluster at the workload's power, 3% for both together
@@ -322,12 +322,12 @@ corner, activity of the workload run):
 ========================================== ================== ===================
 Part                                       Lane (mW)          Cluster (mW)
 ========================================== ================== ===================
-standard cells                             5.99               5.65
+standard cells                             6.16               5.92
 ``fakeram7_64x256``, 2 in each lane        2 x (2.28 + 2.6)
 ``fakeregfile_128x64``, 3 in a lane, 1 top 3 x 4.44           4.43
 ``fakeram_256x64``, 2 in the top                              2 x (2.28 + 1.8)
-lanes, each at its own run's figure                           4 x 29.08
-total                                      29.08              134.56
+lanes, each at its own run's figure                           4 x 29.24
+total                                      29.24              135.50
 ========================================== ================== ===================
 
 A macro's figure is what its Liberty view gives at the workload's activity, plus the added
@@ -353,7 +353,7 @@ shift as the constraints assume, but it drives no logic in the routed netlists. 
 functional mode with ``scan_en`` low, and the shift mode times ``scan_en`` itself.
 
 The lengths below are traced through the routed netlists of both levels of the layout named
-under Clocks, and the shift simulation of ``make scan-shift`` on the same netlists shifted 4,074
+under Clocks, and the shift simulation of ``make scan-shift`` on the same netlists shifted 4,088
 cycles at 10 ns through all 20 chains and found each length and polarity equal to the trace.
 
 =========== ======================================= ========== ========================== ========
@@ -361,12 +361,12 @@ Chains      Ports                                   Clock      Flip-flops in eac
 =========== ======================================= ========== ========================== ========
 4k, 4k+1    ``scan_in``, ``scan_out`` of lane k     core_clk   1,250                      true
 4k+2, 4k+3  ``scan_in``, ``scan_out`` of lane k     core_clk   1,249                      inverted
-16          ``scan_in[16]``, ``scan_out[16]``       core_clk   2,005                      inverted
-17, 18      ``scan_in[18:17]``, ``scan_out[18:17]`` core_clk   2,004                      true
-19          ``scan_in[19]``, ``scan_out[19]``       fabric_clk 101                        inverted
+16          ``scan_in[16]``, ``scan_out[16]``       core_clk   2,012                      true
+17, 18      ``scan_in[18:17]``, ``scan_out[18:17]`` core_clk   2,011                      inverted
+19          ``scan_in[19]``, ``scan_out[19]``       fabric_clk 106                        true
 =========== ======================================= ========== ========================== ========
 
-That is 26,106 scan flip-flops, and a full load or unload takes 2,005 shift cycles. A chain
+That is 26,132 scan flip-flops, and a full load or unload takes 2,012 shift cycles. A chain
 whose output is inverted delivers the complement of the bits shifted in, because the scan
 flip-flops drive their next stage from an inverting output.
 

@@ -832,4 +832,18 @@ b16dba7      distributor: the nonzero port takes      failing run ``empty_rows``
              they fit behind the rows in flight
 cb88f1f      lane: an adder result that ends its      failing run ``latency_random``, 57 cycles
              piece leaves without parking             against 56 (``runs/23_result_bypass.rst``)
+84d2d8f      distributor: the pacing rise is capped   failing run ``pace_equal``, PACE 0x0000
+             at PACE_LIMIT - LAT also when they are   stops the stream
+             equal
+c16f31f      distributor: tokens raise the window     failing run ``token_runs``, ERROR bit 0 set
+             check's highest row, and a step of 512   by 508 or more empty rows
+             raises it
+8333b58      lane: a second piece joins its row's     failing runs ``piece_latency`` and
+             slot; distributor: the port closes       ``piece_random``, 64 and 65 cycles against
+             behind a beat with several records of    56 (``runs/28_release_1_5.rst``)
+             one lane, and pacing counts their cycles
+d117815      register block: the request's index and  failing run ``fabric_reset_read``, PACE
+             direction load with the request          written with a dropped read's data
+30d5d5b      memory BIST: ``mbist_fail`` a cycle      report that STATUS can show done without
+             ahead of ``mbist_done``                  the fail; the order check of the BIST runs
 ============ ======================================== ==========================================

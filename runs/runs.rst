@@ -45,3 +45,7 @@ the first column.
    27_clock_depth.rst, cluster, "first clean build of Release 1.4, sign-off slack", +3.7, 0, -7.4 ps (FF), 0, n/a, n/a
    27_clock_depth.rst, cluster, "without copies of the top's gates, sign-off slack", -70.9, -128.2, +6.0 ps (FF), 0, n/a, n/a
    27_clock_depth.rst, both, "make signoff (Release 1.4)", +153.4 (lane) / +39.3 (cluster), 0, +18.1 / +12.6 ps (FF), 0, 0, "5,930 um2, 72.6%"
+   28_release_1_5.rst, cluster, "first pacing change, flow's final report", -103.7, -1293.3, +12.7 ps (FF), 0, n/a, n/a
+   28_release_1_5.rst, lane, "make signoff of a8544c7, goals failed on the outline", +158.1, 0, +16.8 ps (FF), 0, 0, "4,479 um2"
+   28_release_1_5.rst, both, "make signoff (Release 1.5)", +138.9 (lane) / +33.8 (cluster), 0, +17.3 / +12.2 ps (FF), 0, 0, "6,090 um2, 72.8%"
+   28_release_1_5.rst, both, "make signoff of 86ccbdb (Release 1.4 again)", +153.4 (lane) / +39.3 (cluster), 0, +18.1 / +12.6 ps (FF), 0, 0, "5,930 um2, 72.6%"

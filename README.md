@@ -11,85 +11,78 @@ AHB-Lite register block and a memory BIST controller, 23 SRAM macros in all. The
 
 ## Status
 
-**Release 1.3 (commit 8fe5e21) stays the signed-off state.** Release 1.4 (commit d1d226d) has
-SIGNOFF PASS for the lane, and for the cluster every check but `record` passes (29 checks). That
-one failed on the cluster's power: its figure in `runs/signoff.csv` had been recorded by a
-`--record` run whose build held no whole run of the lane, so it counted the top alone (18.25 mW)
-where the whole run counts the four lanes too (134.56 mW). The figure was recorded again with the
-lane's run beside it, and a second whole run of the cluster on the same layout started at 03:59 UTC and had no verdict when this was written.
-Release 1.2 (commit 46383fc) is described in `runs/24_drop_and_hold.rst`.
+**Release 1.5 (commit ffc997d) is signed off.** Its `make signoff`, started on an empty build
+folder, gave SIGNOFF PASS for the lane and for the cluster, and every project check passed. It
+mends five faults of the RTL and restores the timing of `mbist_en` at `core_clk`
+(`runs/28_release_1_5.rst`): PACE with LAT equal to PACE_LIMIT no longer stops the stream; a row
+finished by a second piece joins its earlier piece's lane slot instead of waiting for its write,
+and the distributor counts the cycles of a record behind others of its lane in one beat, so rows
+in pieces and beats of one lane's records stay within 56 cycles; empty-row tokens raise the
+window check's highest row, so long runs of empty rows no longer set ERROR bit 0; a fabric reset
+can no longer turn a dropped core-side read into a write; `mbist_fail` rises a cycle ahead of
+`mbist_done`; and the mbist mode times `mbist_en` against its 375 ps budget. Each fault has a
+test that fails on Release 1.4's RTL. The lane keeps the outline frozen at the RTL freeze, which
+the mended netlist would have outgrown by 0.6%. The interface document was also corrected where
+it stated a rule that the design does not follow or left a point open.
 
-Release 1.4 designs the clock trees for their depth (`runs/27_clock_depth.rst`, "Ogaki-SpMV
-cluster plan", section Clock tree). The lane's clock pin stands between the x buffers, 50 um from
-its registers' centre; its 40 clock gates are `ICGx1` cells, not copied, since the workload's
-enables are either nearly always on or mostly off; and its input registers take the clock at the
-tree's mean. The lane's tree has five cells from the pin to a gated register. The four lanes'
-clock pins are driven from a spine of fixed buffers below a `core_clk` pin moved above their line,
-and the tree builder balances the top's registers against it. The lane's setup aim is its margin
-of 100 ps, and the layout repairs hold at the cluster's core-clock inputs against a 25 ps earlier
-arrival, since the flow and sign-off pick the mean-arrival register differently. The top's shift
-mode now times `scan_en` as a port to every SE and TE pin and to the lanes' `scan_en` pins.
-`make clock-power` splits each level's clock power by part and by clock gate, and `make
-vt-census` reads the top's SLVT cells against the slack of their paths. The RTL and the testbench
-are unchanged since Release 1.2.
+Release 1.4 (commit d1d226d) is signed off too: a `make signoff` on commit 86ccbdb, whose layout
+inputs are those of d1d226d, gave SIGNOFF PASS at both levels with every project check passing
+(`runs/28_release_1_5.rst`; the release itself is described in `runs/27_clock_depth.rst`). Release 1.0 to 1.3 are described in `runs/22_release.rst` to
+`runs/26_clock_slew.rst`.
 
-Open: the cluster's setup margin of +50 ps, aimed for since Release 1.3, stays missed at +39.3 ps
-(its best figure so far), on an input path whose capture clock shares little of its path with the
-reference register's. The top's SLVT cells were read against their paths' slack but none was
-swapped back. `make handoff` and `make port-model` were not run on this release's build. The
-`make signoff` of this release was started on an empty build folder and, after the layouts, called
-again in the same build with eight sign-off jobs so that it would end within the session; the
-second call rebuilt nothing (`runs/27_clock_depth.rst`).
-
-Release 1.0 to 1.3 are described in `runs/22_release.rst` to `runs/26_clock_slew.rst`. All three
-RTL changes after the freeze have their reasons in `runs/` and are listed in "Ogaki-SpMV cluster
-plan", section RTL freeze.
+Open: the cluster's setup margin of +50 ps, aimed for since Release 1.3, is missed at +33.8 ps
+(best +39.3 ps in Release 1.4); the worst path now runs from `nz_data` into the input register's
+count of records per lane, which this release added. The top's SLVT cells were read against
+their paths' slack but none was swapped back. With PACE_LIMIT equal to LAT, an in-order final
+record behind another in-order final record of the same cycle more than PACE_LIMIT - LAT rows
+below it waits a cycle that the pacing rule of the interface does not state; this changes only
+when `nz_ready` is high, never a result, and is left as built. The release needs no ECO or
+metal-change script beyond the flow's ECO stage on the routed database, and no such script of an
+earlier release is left unused.
 
 ## Targets and results
 
-Every figure of Release 1.4 is from its `make signoff` (build folder empty, 4 layout threads,
-8 sign-off jobs): the lane's whole run `build/signoff/spmv_lane`, the cluster's
-`build/signoff/spmv_cluster`, and the project's checks after them. The bench figures are from `+test=workload` and the largest over
-the runs that check latency.
+Every figure is from Release 1.5's `make signoff` on commit ffc997d (build folder empty, 4 layout
+threads, 8 sign-off jobs): the lane's whole run `build/signoff/spmv_lane`, the cluster's
+`build/signoff/spmv_cluster`, and the project's checks after them. The bench figures are from
+`+test=workload` and the largest over the runs that check latency.
 
 | Target | Limit | Lane | Cluster | Source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0; this release: lane +100 ps, cluster no lower than Release 1.3's +30.0 ps | +153.4 ps | +39.3 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
-| hold at FF | >= 0; this release +10 ps | +18.1 ps | +12.6 ps | whole sign-off runs |
-| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +39.0 ps at SS, hold +12.6 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
-| clock transition on every clock pin | 90 ps in the constraints | 71.1 ps at SS | 76.6 ps at SS | `make clock-slew`, every mode and corner |
-| mean clock insertion at the registers, SS | under Release 1.2's 274 and 515 ps | 259.2 ps (spread 29.7) | 510.3 ps (spread 63.9) | `make clock-census` |
-| spread of the lanes' clock pins, SS | 21 ps | | 15.8 ps (254.2 to 270.0) | `make clock-report` |
-| the top's `scan_en` in shift | timed and met | its own port, met | timed to 6,299 SE, TE and lane pins, met | whole sign-off run, shift mode |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0; +50 ps aimed at the cluster | +138.9 ps | +33.8 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
+| hold at FF | >= 0 | +17.3 ps | +12.2 ps | whole sign-off runs |
+| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +33.2 ps at SS, hold +12.2 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
+| clock transition on every clock pin | 90 ps in the constraints | 73.0 ps at SS | 80.0 ps at SS | `make clock-slew`, every mode and corner |
+| mean clock insertion at the registers, SS | | 256.3 ps (spread 34.7) | 511.1 ps (spread 97.9) | `make clock-census` |
+| spread of the lanes' clock pins, SS | | | 14.3 ps (252.3 to 266.7) | `make clock-report` |
+| test ports in every mode | timed with 30% of the period | its own ports, met | `scan_en` in shift and `mbist_en` in mbist at `core_clk` (+286 ps at SS), met | whole sign-off runs |
 | uncertainty, port budgets | 40/10 ps; 560, 500, 1,000 ps | in the SDC, `sdc` check passes | same | whole sign-off runs |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off `electrical` |
 | throughput, dense-band workload | 4.0 nonzeros a cycle | | 4.0000 (stream 3.9485) | bench `+test=workload` |
-| row latency without backpressure | 56 cycles | long row 32 of its 32 | 55, in the mid-pass token stream; 45 in the dense band | bench, every latency-checked run; `make lane-latency` |
+| row latency without backpressure | 56 cycles | long row 32 of its 32, rows in two pieces 32 | 55, in the mid-pass token stream; 54 for a late long row whose final piece comes in beats of four records of its lane; 46 in random streams of pieces; 45 in the dense band | bench, every latency-checked run; `make lane-latency` |
 | slot compare and select | one cycle | one cycle by design | | `runs/01_first_placement.rst` |
-| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.376% VDD, 0.373% VSS | 0.972% VSS at the row-pointer buffer, 0.871% VDD; x1.25 with the lane's: 1.68% VSS, 1.56% VDD of 3% | sign-off `ir` |
-| bench coverage; mutants caught (control logic) | sign-off limits | 98.2% of lines, 98.6% of branches; 28 of 30 (18 of 20) | 98.9% of lines, 98.8% of branches; 29 of 30 (20 of 20) | sign-off `coverage`, `mutants` |
+| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.376% VDD, 0.373% VSS | 0.969% VSS at the row-pointer buffer, 0.869% VDD; x1.25 with the lane's: 1.68% VSS, 1.56% VDD of 3% | sign-off `ir` |
+| bench coverage; mutants caught (control logic) | sign-off limits | 98.2% of lines, 98.6% of branches; 28 of 30 (17 of 20) | 98.9% of lines, 98.8% of branches; 29 of 30 (20 of 20) | sign-off `coverage`, `mutants` |
 | memory BIST on all 23 macros, final netlist | passes | | passes, done after 5,133 cycles, each stuck macro found | `make bist-netlist` |
-| scan shift, 20 chains at 10 ns; four-state | passes | 4 chains; passes | 20 chains, 26,106 flops; passes | `make scan-shift`, `make fourstate` |
-| SLVT share of cells | at most 28%; this release no more than Release 1.3's 20.0% at the top | 0.9% | 18.7% | `make cell-mix-final` |
+| scan shift, 20 chains at 10 ns; four-state | passes | 4 chains; passes | 20 chains, 26,132 flops; passes | `make scan-shift`, `make fourstate` |
+| SLVT share of cells | at most 28% | 3.1% | 17.0% | `make cell-mix-final` |
 | DRC and LVS | clean | clean, passes | clean, LVS passes | whole sign-off runs |
 | outline | 12,500 to 12,600 um2; 79,900 to 80,100 um2 | 12,549 um2 | 80,000 um2 | sign-off `goals` |
-| cells | 25,000 and 13,000 estimated | 24,279 synthesized, 28,128 placed | 27,051 synthesized, 46,031 placed; 124,016 with the four lanes | synthesis, sign-off `size` and `placement` |
-| hold buffers | half of Release 1.2's | 933 (3,426 in Release 1.2) | 2,376 (10,072) | `make clock-census` |
-| standard-cell power at the workload | no more than Release 1.2's: 6.30 and 5.84 mW, cluster 31.05 mW | 5.99 mW, clock network 1.18 mW (6.84 mW in Release 1.3) | 5.65 mW, clock network 1.61 mW; with the four lanes 29.63 mW | sign-off `power` |
+| cells | 25,000 and 13,000 estimated | 24,355 synthesized, 28,055 placed | 27,704 synthesized, 47,457 placed; 124,889 with the four lanes | synthesis, sign-off `size` and `placement` |
+| hold buffers | | 889 | 2,530 | `make clock-census` |
+| standard-cell power at the workload | | 6.16 mW, clock network 1.21 mW | 5.92 mW, clock network 1.78 mW; with the four lanes 30.56 mW | sign-off `power` |
 
-In the cells row, 124,016 is the sign-off command's count of logic cells over all levels. The
+In the cells row, 124,889 is the sign-off command's count of logic cells over all levels. The
 placed instances of the cluster with its four lanes, tap cells and hold buffers included, are
-46,031 + 4 x 28,128 = 158,543 in Release 1.4 (46,449 + 4 x 27,882 = 157,977 in Release 1.3),
-against the specification's estimate of about 113,000. The drop figures rest on the specification's macro power and on
-typical-only SRAM views, so they are estimates. Drop maps of the cluster of Release 1.4 (worst
-drop red at the 1.6% share):
+47,457 + 4 x 28,055 = 159,677, against the specification's estimate of about 113,000. The drop
+figures rest on the specification's macro power and on typical-only SRAM views, so they are
+estimates. Drop maps of the cluster (worst drop red at the 1.6% share):
 <img src="doc/images/spmv_cluster_drop_VSS.png" alt="VSS drop map of the cluster" width="100">
 <img src="doc/images/spmv_cluster_drop_VDD.png" alt="VDD drop map of the cluster" width="100">
 
 The hand-off views, the drop results and what integration needs are in `doc/integration.rst`.
-`make handoff` and `make port-model` were last run on the build of Release 1.3 (14 files a level,
-both manifests recording SIGNOFF PASS; every port of the cluster's views within 1.3 ps of flat
-timing) and were not run on Release 1.4's.
+`make handoff` and `make port-model` ran on the build of Release 1.5's `make signoff`
+(`runs/28_release_1_5.rst`).
 
 ## Building and testing
 
