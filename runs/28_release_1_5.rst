@@ -20,7 +20,7 @@ and ``make lane-latency`` now judges them. On the RTL of Release 1.4 (sign-off's
 Test                            Release 1.4                       Release 1.5
 =============================== ================================= =================================
 PACE 0x0000                     4 beats taken, then no sum        467 of 467 beats, 1,024 sums
-second piece, four-record beats 64 cycles (58 one record a beat)  42 cycles
+second piece, four-record beats 64 cycles (58 one record a beat)  43 cycles (40 one record a beat)
 late long row, final piece in   58, 58, 57 cycles                 54, 54, 53 cycles
 four-record beats (96, 48, 16)
 random pieces, bench seed 2     65 cycles                         46 cycles
@@ -34,7 +34,11 @@ lane, second piece 48 + 48,     60, 39, 38 cycles                 32, 32, 31 cyc
 1 + 96, 1 + 16
 =============================== ================================= =================================
 
-Every sum stayed correct in every run, also before the changes.
+Every sum stayed correct in every run, also before the changes. The Release 1.4 column is from
+the tests' first version, which put the long row of ``piece_latency`` in lane 3 alone; the kept
+version puts it in each lane in turn (Mutant survivors, below), and the Release 1.5 column is
+from the bench of ``make signoff`` on ffc997d, apart from the 400 seeds, which were run outside
+it on the mended RTL.
 
 Causes and changes
 ------------------
@@ -59,7 +63,8 @@ more records for one lane is taken, and the pacing test of an in-order final rec
 k cycles while the pacing count is above 0. The k of each slot is counted from the port's data as
 the beat is taken and kept with the beat, because the first version, which counted it at the
 head of the input register, put an adder on the admission path and left the cluster at -103.7 ps
-in the flow's final report; the version kept left +22.2 ps.
+in the flow's final report; the version kept left +22.2 ps in the same build, with the lane's
+outline not yet kept (below).
 
 Empty rows and the window check. The check raised its highest row only on records 1 to 511 rows
 above it and left tokens out, so after 511 or more empty rows the next record read as below it,
@@ -115,7 +120,7 @@ The layout flow ran unchanged apart from the lane's outline. The first version o
 change, which counted a record's cycles behind its lane at the head of the input register, left
 the cluster at -103.7 ps in the flow's final report, on paths from the head register through the
 pacing test into the lanes' output registers; counting at the port, as kept, left +31.9 ps in the
-flow and +33.8 ps at sign-off. The worst sign-off path now runs from ``nz_data[481]`` into that
+flow with the lane at its frozen outline and +33.8 ps at sign-off. The worst sign-off path now runs from ``nz_data[481]`` into that
 count, ``u_distributor.u_input.head_data[467]``. In the mbist mode ``mbist_en`` reaches the
 controller's state with +286 ps at SS.
 
