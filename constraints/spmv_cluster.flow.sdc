@@ -93,6 +93,9 @@ set_output_delay {*}$fabric_arrival -min 0 [get_ports "scan_out\[19\]"]
 set_multicycle_path 5 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
 # the hold check stays at the launch edge
 set_multicycle_path 4 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
+# the shift mode also checks scan_en's hold against fabric_clk at the fabric registers, where the
+# layout's core-clock budget sees only a crossing, so the layout repairs that hold too
+set_input_delay {*}$fabric_arrival -min 0 -add_delay [get_ports scan_en]
 
 # clock domain crossings
 # every path between the domains ends in a two-flop synchronizer or in data held stable by the

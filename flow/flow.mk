@@ -147,9 +147,11 @@ define flow_views
 	echo $(3) > $(4)/stage
 endef
 
+# the routed lane's views come from its database after the ECO, as route-lane leaves it
 lane-views: place-lane
 	if [ $(LANE_ABSTRACT_STAGE) = 6_final ]; then \
 	  $(call flow_make,lane,$(LANE_RESULTS)) $(LANE_RESULTS)/6_final.def || exit 1; \
+	  $(call flow_eco,lane,$(LANE_RESULTS),$(FLOW_SCRIPTS)/common/eco.tcl) || exit 1; \
 	  $(call flow_gds,lane,$(LANE_RESULTS)) || exit 1; \
 	fi
 	$(call flow_views,lane,$(LANE_RESULTS),$(LANE_ABSTRACT_STAGE),$(LANE_VIEWS),slow typical fast,spmv_lane)

@@ -73,6 +73,10 @@ export CLOCK_SPINE_OFFSET = 1.0
 export HOLD_SLACK_MARGIN = -0.01
 export HOLD_UNCERTAINTY = 10
 export ECO_HOLD_TARGET = 12
+# the ECO repairs setup on the routed parasitics where a path is under 45 ps: the flow's repair aims
+# at 20 ps before routing, and the routed layouts of the latency mend came out between +0.7 and
+# -15.3 ps in the flow's own timing, the worst a long wire to a test port (runs/29_latency_mend.rst)
+export ECO_SETUP_TARGET = 45
 # the ECO gives a clock net a second driver where a sink's transition at SS on the routed parasitics
 # passes 80 ps, 10 ps under the constraints' clock-path limit: sign-off's extraction read clock pins
 # up to 8.2 ps slower than the flow's (runs/26_clock_slew.rst)

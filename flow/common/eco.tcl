@@ -187,7 +187,7 @@ proc split_clock_net {block net sinks} {
 
 # up to two rounds of splits, each on the parasitics of the last, and a third reading
 set slew_aim $::env(CLOCK_SLEW_AIM)
-set clock_edits 0
+set layout_edits 0
 for {set round 1} {$round <= 3} {incr round} {
   set misses [clock_slew_misses $block $slew_aim]
   puts [format "eco: clock slew round %d: %d clock nets with sinks over %.1f ps" $round [dict size $misses] $slew_aim]
@@ -213,9 +213,24 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: no clock net could be split"
     break
   }
-  incr clock_edits $split
+  incr layout_edits $split
   edit_end $block $begun $::env(REPORTS_DIR)/6_eco_clock_drc_$round.rpt
   extract_routed $eco_spef
+}
+
+# setup: paths under the target on the routed parasitics are repaired, routed and extracted again
+# in rounds, each kept only where it gains
+set setup_target $::env(ECO_SETUP_TARGET)
+set setup_slack [sta::worst_slack -max]
+puts [format "eco: worst setup slack %.2f ps against a target of %.1f ps" $setup_slack $setup_target]
+if {$setup_slack < $setup_target} {
+  report_checks -path_delay max -format end -group_path_count 10
+  remove_fillers
+  repair_routed_timing -setup_margin $setup_target -skip_hold -rounds 3 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  extract_routed $eco_spef
+  report_checks -path_delay max -format end -group_path_count 10
+  incr layout_edits
 }
 
 # targets by query: nets over a slew or capacitance limit, and paths under the hold target at any
@@ -230,7 +245,7 @@ puts [format "eco: %d slew and %d capacitance misses, worst hold slack %.2f ps a
   $slew_count $cap_count $hold_slack $hold_target]
 if {$slew_count == 0 && $cap_count == 0 && $hold_slack >= $hold_target} {
   puts "eco: nothing to repair"
-  if {$clock_edits == 0} {
+  if {$layout_edits == 0} {
     puts "eco: done"
     exit
   }

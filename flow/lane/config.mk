@@ -72,6 +72,8 @@ export HOLD_UNCERTAINTY = 10
 # the lane's ECO aims at 18 ps: its input registers now take the clock at the tree's mean, and at FF
 # sign-off read their port paths 6.5 ps under the flow, whose register for the mean arrival differs
 export ECO_HOLD_TARGET = 18
+# the ECO repairs setup on the routed parasitics where a path is under the setup aim
+export ECO_SETUP_TARGET = 100
 # the ECO gives a clock net a second driver where a sink's transition at SS on the routed parasitics
 # passes 80 ps, 10 ps under the constraints' clock-path limit: sign-off's extraction read clock pins
 # up to 8.2 ps slower than the flow's (runs/26_clock_slew.rst)
