@@ -9,6 +9,8 @@ module tb_spmv_cluster;
   localparam int RANDOM_PAIR_BLOCKS = 8;
   localparam int ADD_TIE_BLOCKS = 24;
   localparam int STALL_BLOCKS = 2;
+  localparam int LATE_GROUP_SEED = 344;
+  localparam int LATE_GROUP_STREAMS = 8;
 
   localparam logic [31:0] ADDRESS_ID = 32'h00;
   localparam logic [31:0] ADDRESS_SCRATCH = 32'h04;
@@ -119,6 +121,11 @@ module tb_spmv_cluster;
   longint nz_accept[int];
   longint x_accept[int];
   longint sum_leave[int];
+  longint nz_offer[int];
+  // a beat held back until this many cycles after another beat is taken
+  int nz_hold_after[int];
+  int nz_hold_cycles[int];
+  longint stalled_cycles;
   bit sums_judged;
   bit latency_check;
   int latency_max;
@@ -135,6 +142,11 @@ module tb_spmv_cluster;
   bit measuring;
   longint offered_cycles;
   longint kept_records;
+  // first and last stalled nonzero-beat cycle while measuring, kept here rather than in a forked
+  // process of a task, which the simulator's build turns into a dynamic scope of the whole bench
+  longint stall_first;
+  longint stall_last;
+  int stall_first_beat;
   longint first_offer_cycle;
   longint last_accept_cycle;
   int release_edges;
@@ -156,6 +168,7 @@ module tb_spmv_cluster;
   bit header_taken;
   bit records_taken;
   bit header_behind_records;
+  int late_group_long[$];
 
   string test_name;
   int seed;
@@ -224,6 +237,16 @@ module tb_spmv_cluster;
     nz_kind <= beat.kind;
     nz_keep <= beat.keep;
     nz_data <= beat.data;
+  endfunction
+
+  function automatic bit nz_held(int position);
+    if (!nz_hold_cycles.exists(position)) begin
+      return 1'b0;
+    end
+    if (!nz_accept.exists(nz_hold_after[position])) begin
+      return 1'b1;
+    end
+    return cycle + 1 < nz_accept[nz_hold_after[position]] + nz_hold_cycles[position];
   endfunction
 
   function automatic void check_sum(logic [127:0] data);
@@ -320,8 +343,8 @@ module tb_spmv_cluster;
         sequence_latency_max = int'(cycle - sequence_reference);
       end
       if (latency > LATENCY_LIMIT) begin
-        fail($sformatf("row %0d left %0d cycles after the latest final record of rows 0 to %0d of its block (limit %0d)",
-                       entry.row, latency, entry.row % BLOCK_ROWS, LATENCY_LIMIT));
+        fail($sformatf("row latency: row %0d left in cycle %0d, %0d cycles after the latest final record or x beat of rows 0 to %0d of its block, that of row %0d taken in cycle %0d (limit %0d)",
+                       entry.row, cycle, latency, entry.row % BLOCK_ROWS, latency_reference_row, latency_reference, LATENCY_LIMIT));
       end
     end
   endfunction
@@ -379,8 +402,21 @@ module tb_spmv_cluster;
     header_taken = core_rst_n && (header_taken || (nz_accepted && nz_kind == KIND_HEADER));
 
     // nonzero stream
+    if (driving && core_rst_n && nz_valid && !nz_offer.exists(nz_next)) begin
+      nz_offer[nz_next] = cycle;
+    end
     if (measuring && nz_valid && nz_kind == KIND_NONZERO) begin
       offered_cycles = offered_cycles + 1;
+      if (!nz_ready) begin
+        stalled_cycles = stalled_cycles + 1;
+        if (core_rst_n && stall_first < 0) begin
+          stall_first = cycle;
+          stall_first_beat = nz_next;
+        end
+        if (core_rst_n) begin
+          stall_last = cycle;
+        end
+      end
       if (trace_stalls && !nz_ready && core_rst_n) begin
         $display("stall: cycle %0d, beat %0d, beat before of kind %0d, x beat %0d", cycle, nz_next, nz_next > 0 ? stream.nz[nz_next - 1].kind : 0, x_next);
       end
@@ -400,7 +436,7 @@ module tb_spmv_cluster;
     end
     if (driving && core_rst_n && (!nz_valid || nz_accepted)) begin
       if (stream != null && nz_next < stream.nz.size() && !stall_random.chance(nz_stall_percent)
-          && !(x_first && stream.nz_x_wait[nz_next] >= x_next)) begin
+          && !(x_first && stream.nz_x_wait[nz_next] >= x_next) && !nz_held(nz_next)) begin
         present_nz();
       end else begin
         nz_valid <= 1'b0;
@@ -472,6 +508,7 @@ module tb_spmv_cluster;
     x_next = 0;
     rs_next = 0;
     nz_accept.delete();
+    nz_offer.delete();
     x_accept.delete();
     sum_leave.delete();
     latency_block = -1;
@@ -1287,6 +1324,7 @@ module tb_spmv_cluster;
     run_empty_rows(next_row);
     run_late_long(next_row + BLOCK_ROWS);
     run_piece_latency();
+    run_late_groups(next_row + 2 * BLOCK_ROWS);
     $display("short: %0d cycles", cycle);
     report_latency();
   endtask
@@ -1605,6 +1643,7 @@ module tb_spmv_cluster;
       end
       $display("latency_random: seed %0d reaches %0d cycles", seed + index, largest);
     end
+    run_late_groups_random(seed, LATE_GROUP_STREAMS);
     $display("latency_random: %0d sums checked within the bound of any summation order", inexact_rows);
     report_latency();
   endtask
@@ -2516,6 +2555,414 @@ module tb_spmv_cluster;
     end
   endtask
 
+  // beats of the stream from first to first + count - 1, all nonzero beats, built again from rows: each
+  // row number puts that row's next record into slot (row mod 4), and -1 closes a beat; a row whose final
+  // record was in those beats has it in the last new beat holding the row
+  function automatic void reshape_beats(spmv_stream work, int first, int count, int rows[$]);
+    record_t pool[int][$];
+    bit final_here[int];
+    int final_at[int];
+    beat_t built[$];
+    beat_t beat;
+    int x_wait;
+    x_wait = work.nz_x_wait[first];
+    for (int index = first; index < first + count; index++) begin
+      for (int slot = 0; slot < LANES; slot++) begin
+        if (work.nz[index].keep[slot]) begin
+          record_t record;
+          record = work.nz[index].data[128 * slot +: 128];
+          pool[int'(record.row)].push_back(record);
+        end
+      end
+    end
+    foreach (work.expected[entry]) begin
+      if (work.expected[entry].final_beat >= first && work.expected[entry].final_beat < first + count) begin
+        final_here[int'(work.expected[entry].row)] = 1'b1;
+      end
+    end
+    beat.kind = KIND_NONZERO;
+    beat.keep = 4'd0;
+    beat.data = '0;
+    foreach (rows[index]) begin
+      if (rows[index] < 0) begin
+        built.push_back(beat);
+        beat.keep = 4'd0;
+        beat.data = '0;
+      end else begin
+        int slot;
+        slot = rows[index] % LANES;
+        if (!pool.exists(rows[index]) || pool[rows[index]].size() == 0 || beat.keep[slot]) begin
+          fail($sformatf("bench: row %0d has no record left for slot %0d of a reshaped beat", rows[index], slot));
+          return;
+        end
+        beat.data[128 * slot +: 128] = pool[rows[index]].pop_front();
+        beat.keep[slot] = 1'b1;
+        if (final_here.exists(rows[index]) && pool[rows[index]].size() == 0) begin
+          final_at[rows[index]] = first + built.size();
+        end
+      end
+    end
+    foreach (pool[row]) begin
+      if (pool[row].size() != 0) begin
+        fail($sformatf("bench: %0d records of row %0d left out of the reshaped beats", pool[row].size(), row));
+      end
+    end
+    repeat (count) begin
+      work.nz.delete(first);
+      work.nz_x_wait.delete(first);
+    end
+    foreach (built[index]) begin
+      work.nz.insert(first + index, built[index]);
+      work.nz_x_wait.insert(first + index, x_wait);
+    end
+    foreach (work.expected[entry]) begin
+      if (final_at.exists(int'(work.expected[entry].row))) begin
+        work.expected[entry].final_beat = final_at[int'(work.expected[entry].row)];
+      end else if (work.expected[entry].final_beat >= first + count) begin
+        work.expected[entry].final_beat = work.expected[entry].final_beat + built.size() - count;
+      end
+    end
+  endfunction
+
+  // pointer beats moved as late as the stream allows: pointer beat p of a pass (p > 0) goes right
+  // before the first nonzero beat after which the rows of its earlier pointer beats have at most left
+  // records left in each lane, or before the first beat with a record of its own rows
+  function automatic void late_pointers(spmv_stream work, int left);
+    int order[$];
+    int position;
+    int moved[int];
+    beat_t beats[$];
+    int waits[$];
+    position = 0;
+    while (position < work.nz.size()) begin
+      int header;
+      int pointers[$];
+      int nonzeros[$];
+      int first_row;
+      int remaining[LANES];
+      header = position;
+      first_row = int'(work.nz[header].data[63:32]) + int'(work.nz[header].data[7:0]);
+      position = position + 1;
+      while (position < work.nz.size() && work.nz[position].kind != KIND_HEADER) begin
+        if (work.nz[position].kind == KIND_POINTER) begin
+          pointers.push_back(position);
+        end else begin
+          nonzeros.push_back(position);
+        end
+        position = position + 1;
+      end
+      order.push_back(header);
+      if (pointers.size() > 0) begin
+        order.push_back(pointers[0]);
+      end
+      for (int next = 1; next <= pointers.size(); next++) begin
+        // records of rows below first_row + 16 next still to come, per lane
+        int limit;
+        limit = first_row + POINTERS_PER_BEAT * next;
+        for (int lane = 0; lane < LANES; lane++) begin
+          remaining[lane] = 0;
+        end
+        foreach (nonzeros[index]) begin
+          for (int slot = 0; slot < LANES; slot++) begin
+            if (work.nz[nonzeros[index]].keep[slot] && int'(work.nz[nonzeros[index]].data[128 * slot + 96 +: 32]) < limit) begin
+              remaining[int'(work.nz[nonzeros[index]].data[128 * slot + 96 +: 32]) % LANES]++;
+            end
+          end
+        end
+        while (nonzeros.size() > 0) begin
+          bit ready;
+          bit own;
+          ready = 1'b1;
+          own = 1'b0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (remaining[lane] > left) begin
+              ready = 1'b0;
+            end
+          end
+          for (int slot = 0; slot < LANES; slot++) begin
+            if (work.nz[nonzeros[0]].keep[slot] && int'(work.nz[nonzeros[0]].data[128 * slot + 96 +: 32]) >= limit) begin
+              own = 1'b1;
+            end
+          end
+          if ((ready || own) && next < pointers.size()) begin
+            break;
+          end
+          for (int slot = 0; slot < LANES; slot++) begin
+            if (work.nz[nonzeros[0]].keep[slot] && int'(work.nz[nonzeros[0]].data[128 * slot + 96 +: 32]) < limit) begin
+              remaining[int'(work.nz[nonzeros[0]].data[128 * slot + 96 +: 32]) % LANES]--;
+            end
+          end
+          order.push_back(nonzeros.pop_front());
+        end
+        if (next < pointers.size()) begin
+          order.push_back(pointers[next]);
+        end
+      end
+    end
+    foreach (order[index]) begin
+      moved[order[index]] = index;
+      beats.push_back(work.nz[order[index]]);
+      waits.push_back(work.nz_x_wait[order[index]]);
+    end
+    if (order.size() != work.nz.size()) begin
+      fail($sformatf("bench: %0d of %0d beats kept when the pointer beats were moved", order.size(), work.nz.size()));
+    end
+    work.nz = beats;
+    work.nz_x_wait = waits;
+    foreach (work.expected[entry]) begin
+      if (work.expected[entry].final_beat >= 0) begin
+        work.expected[entry].final_beat = moved[work.expected[entry].final_beat];
+      end
+    end
+  endfunction
+
+  // Pacing of two in-order final records admitted in one cycle, at LAT equal to PACE_LIMIT (0x2929): an
+  // in-order final record sets D to max(D + min(s - H, 0), 41) = 41 and never waits, so with slot k
+  // carrying lane k every nonzero beat is taken in the cycle it is offered. Three blocks, each one pass
+  // over rows 0 to 255, every row first and final with count nonzeros; each pointer beat is sent when the
+  // rows already pointed have 16 records left in each lane.
+  task automatic run_pace_rate(int count);
+    spmv_stream work;
+    int beats;
+    int failed;
+    longint stalled;
+    restart_core(1'b1);
+    failed = errors;
+    expect_write(ADDRESS_PACE, 32'h0000_2929, "PACE");
+    work = new_stream();
+    for (int index = 0; index < 3; index++) begin
+      spmv_block block;
+      block = new(BLOCK_ROWS * index);
+      for (int offset = 0; offset < BLOCK_ROWS; offset++) begin
+        add_row(block, offset, count, 0, 20 + index);
+      end
+      block.add_pass(20 + index, 0, BLOCK_ROWS - 1);
+      work.add_block(block);
+    end
+    late_pointers(work, 16);
+    beats = 0;
+    foreach (work.nz[index]) begin
+      if (work.nz[index].kind == KIND_NONZERO) begin
+        beats++;
+      end
+    end
+    offered_cycles = 0;
+    kept_records = 0;
+    stall_first = -1;
+    stall_last = -1;
+    stall_first_beat = -1;
+    measuring = 1'b1;
+    run_stream(work, 3000);
+    measuring = 1'b0;
+    expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the stream");
+    stalled = offered_cycles - beats;
+    $display("pace_rate: rows of %0d, %0d of %0d offered cycles stalled, %0.4f nonzeros per offered cycle, %0d of %0d sums, %0d errors",
+             count, stalled, offered_cycles, offered_cycles > 0 ? real'(kept_records) / real'(offered_cycles) : 0.0,
+             rs_next, work.expected.size(), errors - failed);
+    if (stalled != 0 || kept_records != 4 * beats) begin
+      fail($sformatf("pacing, two in-order final records in one cycle: at PACE 2929 rows 0 to 767 of %0d nonzeros, slot k lane k, must be taken at 4 nonzeros a cycle; %0d of %0d offered cycles stalled, the first at cycle %0d (beat %0d), the last at cycle %0d",
+                     count, stalled, offered_cycles, stall_first, stall_first_beat, stall_last));
+    end
+  endtask
+
+  // one call of each timed task, since the simulator's build copies a timed task into every place that
+  // calls it
+  task automatic test_pace_rate();
+    int counts[2];
+    counts = '{8, 16};
+    foreach (counts[index]) begin
+      run_pace_rate(counts[index]);
+    end
+  endtask
+
+  // offer beats first to first + count - 1 of a stream held back at first: its queue ends at first until
+  // they are put back; returns the cycle in which the first of them is offered
+  task automatic release_beats(spmv_stream work, beat_t held[$], int first, int count, output longint offered);
+    for (int index = 0; index < count; index++) begin
+      work.nz.push_back(held[first + index]);
+    end
+    offered = -1;
+    while (offered < 0) begin
+      @(negedge core_clk);
+      if (nz_valid && nz_next == first) begin
+        offered = cycle;
+      end else if (nz_next > first) begin
+        fail($sformatf("bench: beat %0d was taken before it was seen offered", first));
+        offered = 0;
+      end
+    end
+  endtask
+
+  task automatic wait_taken(int position);
+    int waited;
+    waited = 0;
+    while (!nz_accept.exists(position) && waited < 3000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // beats of the held stream are put back from its queue position up to the next header (or the end)
+  function automatic int pass_end(beat_t held[$], int first);
+    int position;
+    position = first + 1;
+    while (position < held.size() && held[position].kind != KIND_HEADER) begin
+      position++;
+    end
+    return position;
+  endfunction
+
+  // acceptance cycles of beats first to first + 3, each expected at offered + delay[k]
+  function automatic void expect_taken(string what, int first, longint offered, int delay[4]);
+    string seen;
+    bit wrong;
+    seen = "";
+    wrong = 1'b0;
+    for (int index = 0; index < 4; index++) begin
+      longint taken;
+      taken = nz_accept.exists(first + index) ? nz_accept[first + index] : -1;
+      seen = {seen, $sformatf(" %0d", taken)};
+      if (taken != offered + delay[index]) begin
+        wrong = 1'b1;
+      end
+    end
+    $display("%s: offered from cycle %0d, taken at cycles%s, expected%s", what, offered, seen,
+             $sformatf(" %0d %0d %0d %0d", offered + delay[0], offered + delay[1], offered + delay[2], offered + delay[3]));
+    if (wrong) begin
+      fail($sformatf("%s: beats offered back to back from cycle %0d taken at cycles%s, expected %0d %0d %0d %0d", what, offered, seen,
+                     offered + delay[0], offered + delay[1], offered + delay[2], offered + delay[3]));
+    end
+  endfunction
+
+  // Registers at reset (LAT 41, PACE_LIMIT 54), W 16. Block 0: a pass over rows 0 to 15, one nonzero a
+  // row, all final; 200 idle cycles, so D is 0; a pass over rows 16 to 31: row 16 and row 30 one nonzero,
+  // final, rows 17 to 29 count 0, not final, row 31 three nonzeros, not final; then a pass over rows 17 to
+  // 29, one nonzero each, and one over rows 31 to 255, row 31's last nonzero and one for each other row.
+  // 40 cycles after the second pass's pointer beat is taken, beat b holds row 16 in slot 0 and row 30 in
+  // slot 2, and beats b + 1 to b + 3 one record of row 31 each in slot 3, offered from cycle t.
+  // Row 16 sets D to max(0 + min(s - H, 13), 41) = 41 and H to 16; row 30, applied after it in slot
+  // order, sets D to max(41 + min(14, 13), 41) = 54 <= 54, so beat b is taken at t and b + 1 to b + 3 at
+  // t + 1, t + 2 and t + 3 (non-final records never wait).
+  // test_pace_pair, above; test_pace_pair_wait:
+  // Registers at reset (LAT 41, PACE_LIMIT 54), W 16. After 200 idle cycles (D is 0), a pass over rows
+  // 16 to 31 of block 0: rows 16, 26 and 31 one nonzero, final, row 29 two nonzeros, not final, the
+  // others count 0, not final; rows 17 to 25, rows 27 to 30 and rows 32 to 255 follow in three passes. Beats a = {row 16}, b = {row 26 in slot 2, row 31 in slot 3}, then
+  // {row 29} twice, back to back from cycle t. Row 16 at t sets D to 41 and H to 16; at t + 1 D is 40,
+  // row 26 sets D1 = max(40 + min(10, 13), 41) = 50 and H to 26, and row 31 needs
+  // max(50 + min(5, 13), 41) = 55 > 54, so it waits one cycle (D 49, new D 54), though D alone
+  // (40 + min(15, 13) = 53) would let it in. Beat b is admitted over two cycles: the port takes the beat
+  // behind it at t + 2, while row 31 waits, and nz_ready falls for the one cycle after the wait, so the
+  // four beats are taken at t, t + 1, t + 2 and t + 4 (a beat that waits one cycle at admission shows at
+  // the port as a gap behind the beat that follows it).
+  // the block of test_pace_pair (wait_case 0) or test_pace_pair_wait (wait_case 1), as described above each
+  function automatic spmv_block pace_pair_block(bit wait_case);
+    spmv_block block;
+    if (!wait_case) begin
+      block = new(0);
+      for (int offset = 0; offset < BLOCK_ROWS; offset++) begin
+        if (offset == 31) begin
+          add_row(block, offset, 3, 0, 31);
+          add_row(block, offset, 1, 0, 33);
+        end else if (offset == 16 || offset == 30) begin
+          add_row(block, offset, 1, 0, 31);
+        end else if (offset > 16 && offset < 30) begin
+          add_row(block, offset, 1, 0, 32);
+        end else if (offset < 16) begin
+          add_row(block, offset, 1, 0, 30);
+        end else begin
+          add_row(block, offset, 1, 0, 33);
+        end
+      end
+      block.add_pass(30, 0, 15);
+      block.add_pass(31, 16, 31);
+      block.add_pass(32, 17, 29);
+      block.add_pass(33, 31, BLOCK_ROWS - 1);
+    end else begin
+      block = new(0);
+      for (int offset = 0; offset < BLOCK_ROWS; offset++) begin
+        if (offset == 16 || offset == 26 || offset == 31) begin
+          add_row(block, offset, 1, 0, 41);
+        end else if (offset == 29) begin
+          add_row(block, offset, 2, 0, 41);
+          add_row(block, offset, 1, 0, 43);
+        end else if (offset > 16 && offset < 26) begin
+          add_row(block, offset, 1, 0, 42);
+        end else if (offset > 26 && offset < 31) begin
+          add_row(block, offset, 1, 0, 43);
+        end else if (offset < 16) begin
+          add_row(block, offset, 1, 0, 40);
+        end else begin
+          add_row(block, offset, 1, 0, 44);
+        end
+      end
+      block.add_pass(40, 0, 15);
+      block.add_pass(41, 16, 31);
+      block.add_pass(42, 17, 25);
+      block.add_pass(43, 27, 30);
+      block.add_pass(44, 32, BLOCK_ROWS - 1);
+    end
+    return block;
+  endfunction
+
+  // the timed part of both, run once from one place
+  task automatic run_pace_pair(bit wait_case);
+    string name;
+    spmv_stream work;
+    beat_t held[$];
+    int rows[$];
+    int pass_b;
+    int records_b;
+    int failed;
+    longint offered;
+    restart_core(1'b1);
+    failed = errors;
+    expect_read(ADDRESS_PACE, PACE_RESET, "PACE at reset");
+    expect_read(ADDRESS_WINDOW, 32'(WINDOW_RESET), "WINDOW at reset");
+    work = new_stream();
+    work.add_block(pace_pair_block(wait_case));
+    // the second pass: header, pointer beat, then its nonzero beats
+    pass_b = pass_end(work.nz, 0);
+    records_b = pass_b + 2;
+    if (!wait_case) begin
+      rows = {16, 30, -1, 31, -1, 31, -1, 31, -1};
+    end else begin
+      rows = {16, -1, 26, 31, -1, 29, -1, 29, -1};
+    end
+    reshape_beats(work, records_b, pass_end(work.nz, pass_b) - records_b, rows);
+    held = work.nz;
+    work.nz = {};
+    for (int index = 0; index < pass_b; index++) begin
+      work.nz.push_back(held[index]);
+    end
+    load_stream(work);
+    wait_taken(pass_b - 1);
+    repeat (200) begin
+      @(negedge core_clk);
+    end
+    release_beats(work, held, pass_b, 2, offered);
+    wait_taken(pass_b + 1);
+    repeat (40) begin
+      @(negedge core_clk);
+    end
+    release_beats(work, held, records_b, held.size() - records_b, offered);
+    drain(3000);
+    expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the stream");
+    if (!wait_case) begin
+      expect_taken("pace_pair: rows 16 and 30 in one beat, then row 31", records_b, offered, '{0, 1, 2, 3});
+    end else begin
+      expect_taken("pace_pair_wait: row 16, then rows 26 and 31 in one beat, then row 29", records_b, offered, '{0, 1, 2, 4});
+    end
+    name = wait_case ? "pace_pair_wait" : "pace_pair";
+    $display("%s: %0d of %0d beats and %0d of %0d sums taken, %0d errors", name, nz_next, held.size(), rs_next, work.expected.size(),
+             errors - failed);
+  endtask
+
+  task automatic test_pace_pairs();
+    for (int wait_case = 0; wait_case < 2; wait_case++) begin
+      run_pace_pair(1'(wait_case));
+    end
+  endtask
+
   // rows in groups of 16, each group in two passes: the first with rows of one nonzero and a long row
   // with first_count, first set and final clear; the second with that row alone and 48 more, four
   // records a beat if one_lane is set; the long row is one of the group's last four, in lane
@@ -2816,6 +3263,153 @@ module tb_spmv_cluster;
     fabric_period = fabric_functional;
   endtask
 
+  // rows in groups of 16, each group in two passes: the first over the group's rows, in which the long
+  // row has one nonzero, first set and final clear, the rows before it one or two and the rows after it
+  // one to three, slot k carrying lane k; the second with the long row alone, first clear and final,
+  // its 64 nonzeros four records of its lane a beat. The next group's first pass follows at once.
+  // long_position[g] places the long row of group g, -1 at random.
+  function automatic spmv_block late_group_block(int block_row, int segment, int long_position[16]);
+    spmv_block block;
+    block = new(block_row);
+    for (int group = 0; group < BLOCK_ROWS / 16; group++) begin
+      int long_row;
+      long_row = 16 * group + (long_position[group] >= 0 ? long_position[group] : random.below(16));
+      late_group_long.push_back(block_row + long_row);
+      for (int offset = 16 * group; offset < 16 * group + 16; offset++) begin
+        if (offset < long_row) begin
+          add_row(block, offset, random.range(1, 2), 0, segment + 2 * group);
+        end else if (offset > long_row) begin
+          add_row(block, offset, random.range(1, 3), 0, segment + 2 * group);
+        end
+      end
+      add_row(block, long_row, 1, 0, segment + 2 * group);
+      add_row(block, long_row, 64, 0, segment + 2 * group + 1);
+      block.add_pass(segment + 2 * group, 16 * group, 16 * group + 15);
+      block.add_pass(segment + 2 * group + 1, long_row, long_row, 1'b1);
+    end
+    return block;
+  endfunction
+
+  // worst row of each group against the latest event of the rows before it in its block; a group over
+  // the limit is traced from the last beat of its long row's final pass
+  function automatic int report_late_groups(string what, spmv_stream work);
+    int worst;
+    worst = 0;
+    for (int block = 0; block < work.blocks; block++) begin
+      longint reference;
+      reference = -1;
+      for (int group = 0; group < BLOCK_ROWS / 16; group++) begin
+        int group_worst;
+        int worst_row;
+        int long_row;
+        longint worst_reference;
+        group_worst = -1;
+        worst_row = -1;
+        worst_reference = -1;
+        for (int offset = 16 * group; offset < 16 * group + 16; offset++) begin
+          int index;
+          index = BLOCK_ROWS * block + offset;
+          if (work.expected[index].final_beat >= 0 && nz_accept.exists(work.expected[index].final_beat)
+              && nz_accept[work.expected[index].final_beat] > reference) begin
+            reference = nz_accept[work.expected[index].final_beat];
+          end
+          if (work.expected[index].final_x_beat >= 0 && x_accept.exists(work.expected[index].final_x_beat)
+              && x_accept[work.expected[index].final_x_beat] > reference) begin
+            reference = x_accept[work.expected[index].final_x_beat];
+          end
+          if (sum_leave.exists(index) && reference >= 0 && int'(sum_leave[index] - reference) > group_worst) begin
+            group_worst = int'(sum_leave[index] - reference);
+            worst_row = index;
+            worst_reference = reference;
+          end
+        end
+        if (group_worst > worst) begin
+          worst = group_worst;
+        end
+        if (group_worst > LATENCY_LIMIT || trace_rows) begin
+          int long_index;
+          long_row = late_group_long[BLOCK_ROWS / 16 * block + group];
+          long_index = BLOCK_ROWS * block + long_row % BLOCK_ROWS;
+          $display("%s: rows %0d to %0d, long row %0d (lane %0d), last beat of its final pass (beat %0d) taken in cycle %0d, long row left in cycle %0d, row %0d left in cycle %0d, %0d cycles after the latest final record of the rows up to it (taken in cycle %0d), limit %0d",
+                   what, work.expected[BLOCK_ROWS * block + 16 * group].row, work.expected[BLOCK_ROWS * block + 16 * group + 15].row, long_row,
+                   long_row % LANES, work.expected[long_index].final_beat, nz_accept[work.expected[long_index].final_beat], sum_leave[long_index],
+                   work.expected[worst_row].row, sum_leave[worst_row], group_worst, worst_reference, LATENCY_LIMIT);
+        end
+      end
+    end
+    return worst;
+  endfunction
+
+  // two blocks at the reset values with rs_ready high, every x segment offered at once; in the second
+  // block the long row of offsets 96 to 111 is offset 96 (lane 0), and that of offsets 192 to 207 is
+  // offset 193 (lane 1). With the generator's seed the last row of the first group, offset 111, leaves
+  // 57 cycles after the last beat of its long row's final pass on the RTL that this test was written
+  // against: 42 for the long row's own path, then 15 rows one a cycle.
+  task automatic run_late_groups(int block_row);
+    spmv_stream work;
+    int positions[16];
+    int worst;
+    random = new(64'(LATE_GROUP_SEED) * 64'd1000003 + 64'd43);
+    expect_read(ADDRESS_WINDOW, 32'(WINDOW_RESET), "WINDOW reset value");
+    expect_read(ADDRESS_PACE, PACE_RESET, "PACE reset value");
+    nz_stall_percent = 0;
+    x_stall_percent = 0;
+    withdraw_percent = 0;
+    late_group_long.delete();
+    work = new_stream();
+    positions = '{default: -1};
+    work.add_block(late_group_block(block_row, 200, positions));
+    positions[6] = 0;
+    positions[12] = 1;
+    work.add_block(late_group_block(block_row + BLOCK_ROWS, 240, positions));
+    $display("late_groups: %0d blocks, %0d passes, %0d nonzeros, %0d nz beats", work.blocks, work.passes, work.records, work.nz.size());
+    run_stream(work, 3000);
+    expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the late-group stream");
+    worst = report_late_groups("late_groups", work);
+    report_blocks("late_groups", work);
+  endtask
+
+  // streams of two blocks of late-group rows, the long row's place and every count at random
+  task automatic run_late_groups_random(int first_seed, int streams);
+    int over;
+    int worst;
+    int worst_seed;
+    int positions[16];
+    latency_check = 1'b1;
+    nz_stall_percent = 0;
+    x_stall_percent = 0;
+    withdraw_percent = 0;
+    over = 0;
+    worst = 0;
+    worst_seed = first_seed;
+    positions = '{default: -1};
+    for (int index = 0; index < streams; index++) begin
+      spmv_stream work;
+      int largest;
+      random = new(64'(first_seed + index) * 64'd1000003 + 64'd47);
+      late_group_long.delete();
+      work = new_stream();
+      for (int block = 0; block < 2; block++) begin
+        work.add_block(late_group_block(BLOCK_ROWS * block, 8 * ((first_seed + index) % 100) + 64 * block, positions));
+      end
+      run_stream(work, 3000);
+      largest = report_late_groups($sformatf("late_groups_random: seed %0d", first_seed + index), work);
+      $display("late_groups_random: seed %0d, %0d nonzeros, %0d nz beats, blocks reach %0d and %0d cycles", first_seed + index, work.records,
+               work.nz.size(), block_latency.exists(stream_first_block) ? block_latency[stream_first_block] : -1,
+               block_latency.exists(stream_first_block + 1) ? block_latency[stream_first_block + 1] : -1);
+      if (largest > LATENCY_LIMIT) begin
+        over = over + 1;
+      end
+      if (largest > worst) begin
+        worst = largest;
+        worst_seed = first_seed + index;
+      end
+    end
+    expect_read(ADDRESS_ERROR, 32'd0, "ERROR after the random late-group streams");
+    $display("late_groups_random: %0d of %0d streams over %0d cycles, largest %0d cycles, in seed %0d", over, streams, LATENCY_LIMIT, worst,
+             worst_seed);
+  endtask
+
   // run selection
   initial begin
     real watchdog_ns;
@@ -2846,6 +3440,7 @@ module tb_spmv_cluster;
     inexact_rows = 0;
     measuring = 1'b0;
     offered_cycles = 0;
+    stalled_cycles = 0;
     kept_records = 0;
     first_offer_cycle = -1;
     last_accept_cycle = -1;
@@ -2903,6 +3498,8 @@ module tb_spmv_cluster;
         test_handshake();
         fabric_reset_read_clocks();
         test_pace_equal();
+        test_pace_rate();
+        test_pace_pairs();
       end
       "reset": test_reset();
       "handshake": test_handshake();
