@@ -39,6 +39,13 @@ module spmv_collector (
   logic [511:0]            stored;
   logic                    next_stored;
   logic [3:0]              bypass_lane;
+  logic [3:0]              arrival_next;
+  logic [3:0]              bypass_arrival;
+  logic [3:0]              arrival_dropped;
+  logic [3:0]              queue_ready;
+  logic [3:0]              next_ready;
+  logic [3:0][8:0]         arrival_sequence;
+  logic                    allow_next;
   logic                    bypass;
   logic [63:0]             bypass_sum;
   logic                    allow;
@@ -73,8 +80,8 @@ module spmv_collector (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .in_valid   (lane_sum_valid[k]),
-      .in_ready   (lane_sum_ready[k]),
+      .in_valid   (lane_sum_valid[k] && !bypass_arrival[k]),
+      .in_ready   (queue_ready[k]),
       .in_data    ({lane_sum_row[k], lane_sum_data[k]}),
       .head_valid (head_valid[k]),
       .head_data  (head_data[k]),
@@ -84,16 +91,40 @@ module spmv_collector (
     assign head_sequence[k] = {head_data[k][70:64], 2'(k)};
     assign head_stored[k] = stored[head_sequence[k]];
     assign bypass_lane[k] = head_valid[k] && (head_sequence[k] == next_out[8:0]) && !next_stored && allow;
+    // a sum that arrives as the next to leave passes the sums of its lane that wait for a bank
+    assign arrival_sequence[k] = {lane_sum_row[k], 2'(k)};
+    assign arrival_next[k] = lane_sum_valid[k] && lane_sum_ready[k] && (arrival_sequence[k] == next_out[8:0]);
+    assign bypass_arrival[k] = arrival_next[k] && !next_stored && allow && (bypass_lane == 4'd0);
+    // a lane's port is also ready in the cycle after it held the next sum to leave while its queue was
+    // full, since that sum then passes the queue; a second copy of a sum held here is dropped
+    assign lane_sum_ready[k] = queue_ready[k] || next_ready[k];
+    assign arrival_dropped[k] = lane_sum_valid[k] && lane_sum_ready[k] && !queue_ready[k] && !bypass_arrival[k];
   end
 
-  // next row to leave: from a reorder buffer or straight from a lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_ready <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        next_ready[k] <= lane_sum_valid[k] && !lane_sum_ready[k] && allow_next
+                      && (arrival_sequence[k] == (advance ? next_out[8:0] + 9'd1 : next_out[8:0]));
+      end
+    end
+  end
+
+  // next row to leave: from a reorder buffer, from the head of a lane's queue, or as it arrives
   assign next_stored = stored[next_out[8:0]];
-  assign bypass = bypass_lane != 4'd0;
+  assign bypass = (bypass_lane != 4'd0) || (bypass_arrival != 4'd0);
   assign read = allow && next_stored;
   assign advance = read || bypass;
 
   always_comb begin
     bypass_sum = head_data[0][63:0];
+    for (int k = 0; k < 4; k++) begin
+      if (bypass_arrival[k]) begin
+        bypass_sum = lane_sum_data[k];
+      end
+    end
     for (int k = 1; k < 4; k++) begin
       if (bypass_lane[k]) begin
         bypass_sum = head_data[k][63:0];
@@ -166,6 +197,13 @@ module spmv_collector (
     );
   end
 
+  // a sum that is the next to leave waits at most one cycle at a lane's port while the output stage takes sums
+  for (genvar k = 0; k < 4; k++) begin : g_next_sum
+    logic next_waits;
+    assign next_waits = lane_sum_valid[k] && !lane_sum_ready[k] && (arrival_sequence[k] == next_out[8:0]) && allow;
+    next_sum_taken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) next_waits |=> !next_waits);
+  end
+
   // a bank is never written and read in one cycle
   one_access_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(read && write[next_out[0]]));
@@ -212,7 +250,7 @@ module spmv_collector (
       error_duplicate <= 1'b0;
     end else begin
       next_out <= next_out + 10'(advance);
-      error_duplicate <= (write & write_duplicate) != 2'd0;
+      error_duplicate <= ((write & write_duplicate) != 2'd0) || (arrival_dropped != 4'd0);
     end
   end
 
@@ -272,12 +310,14 @@ module spmv_collector (
 
   assign rs_data[127:96] = 32'd0;
 
+  assign allow_next = !port_hold && ((3'(output_count) + 3'(stage_valid) - 3'(rs_valid && rs_ready) + 3'(advance)) <= 3'd2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allow <= 1'b0;
       row_count_add <= 1'b0;
     end else begin
-      allow <= !port_hold && ((3'(output_count) + 3'(stage_valid) - 3'(rs_valid && rs_ready) + 3'(advance)) <= 3'd2);
+      allow <= allow_next;
       row_count_add <= rs_valid && rs_ready;
     end
   end

@@ -47,7 +47,7 @@ module spmv_distributor (
 );
 
   localparam int SLOT_BITS = 115;
-  localparam int BEAT_BITS = 4 * SLOT_BITS + 14;
+  localparam int BEAT_BITS = 4 * SLOT_BITS + 12;
   localparam int RECORD_BITS = 84;
   localparam int ROW_DEPTH = 2;
 
@@ -164,15 +164,12 @@ module spmv_distributor (
   logic [3:0]                dropped_candidate;
   logic [3:0]                slot_ok;
   logic [3:0]                pace_ok;
-  logic [7:0]                entry_delay;
-  logic [7:0]                head_delay;
+  logic [5:0]                entry_pairs;
+  logic [5:0]                head_pairs;
+  logic [3:0][1:0]           head_delay;
   logic [3:0][1:0]           pace_extra;
-  logic [3:0]                extra_main_ok;
-  logic [3:0][10:0]          room_main_left;
-  logic [3:0]                extra_latency_ok;
-  logic [3:0][7:0]           latency_left;
-  logic [3:0][3:0]           extra_term_ok;
-  logic [3:0][3:0][10:0]     room_term_left;
+  logic [3:0][1:0]           chain_extra;
+  logic                      chain_drains;
   logic                      pace_drained;
   logic [3:0]                term_zero;
   logic                      shared_lane;
@@ -186,11 +183,18 @@ module spmv_distributor (
   logic [10:0]               pace_main;
   logic [3:0][9:0]           up;
   logic [3:0][7:0]           rise_first;
+  logic [3:0]                found_first;
+  logic [3:0]                chained;
+  logic [3:0][1:0]           first_slot;
+  logic [3:0]                self_ok;
+  logic [3:0][3:0]           pair_ok;
+  logic [3:0][10:0]          raised_self;
+  logic [3:0][3:0][10:0]     raised_pair;
   logic                      latency_allowed;
   logic [7:0]                latency_room;
   logic [7:0]                step_limit;
-  logic [10:0]               room_main;
-  logic [3:0][10:0]          room_term;
+  logic [10:0]               room;
+  logic                      over;
   logic [10:0]               delay;
   logic [3:0][10:0]          main_candidate;
   logic [10:0]               main_idle;
@@ -240,10 +244,10 @@ module spmv_distributor (
     assign beat[128 * k +: 128] = {packed_head[SLOT_BITS * k + 81 +: 34], 13'd0, packed_head[SLOT_BITS * k +: 81]};
   end
 
-  assign packed_in[BEAT_BITS-1 -: 14] = {nz_kind, nz_keep, entry_delay};
+  assign packed_in[BEAT_BITS-1 -: 12] = {nz_kind, nz_keep, entry_pairs};
   assign head_kind = packed_head[BEAT_BITS-1 -: 2];
   assign head_keep = packed_head[BEAT_BITS-3 -: 4];
-  assign head_delay = packed_head[BEAT_BITS-7 -: 8];
+  assign head_pairs = packed_head[BEAT_BITS-7 -: 6];
 
   spmv_dist_skid #(
     .WIDTH    (BEAT_BITS),
@@ -270,19 +274,25 @@ module spmv_distributor (
   // the port also closes behind a nonzero beat with several records for one lane, which takes
   // several cycles, so that the beat behind it is not taken while its records still wait
   // A record behind earlier records of its lane in the same beat enters its lane a cycle later for
-  // each, counted here as the beat is taken, for the pacing test at admission
+  // each. The pairs of kept slots with one lane are found as the beat is taken, and counted for each
+  // slot at the head, for the pacing test at admission; pair order (0,1) (0,2) (1,2) (0,3) (1,3) (2,3)
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      entry_delay[2 * c +: 2] = 2'd0;
+    int pair;
+    pair = 0;
+    for (int c = 1; c < 4; c++) begin
       for (int i = 0; i < c; i++) begin
-        if (nz_keep[c] && nz_keep[i] && (nz_data[128 * c + 96 +: 2] == nz_data[128 * i + 96 +: 2])) begin
-          entry_delay[2 * c +: 2] = entry_delay[2 * c +: 2] + 2'd1;
-        end
+        entry_pairs[pair] = nz_keep[c] && nz_keep[i] && (nz_data[128 * c + 96 +: 2] == nz_data[128 * i + 96 +: 2]);
+        pair = pair + 1;
       end
     end
   end
 
-  assign shared_lane = (entry_delay != 8'd0);
+  assign shared_lane = (entry_pairs != 6'd0);
+
+  assign head_delay[0] = 2'd0;
+  assign head_delay[1] = 2'(head_pairs[0]);
+  assign head_delay[2] = 2'(head_pairs[1]) + 2'(head_pairs[2]);
+  assign head_delay[3] = 2'(head_pairs[3]) + 2'(head_pairs[4]) + 2'(head_pairs[5]);
 
   assign port_close = (nz_valid && nz_ready && (((nz_kind == KIND_HEADER) && header_waits) || ((nz_kind == KIND_POINTER) && staging_full)
                                                 || ((nz_kind == KIND_NONZERO) && shared_lane)))
@@ -674,28 +684,34 @@ module spmv_distributor (
     end
   end
 
-  // pacing test of in-order final records
+  // pacing test of in-order final records. The records of one cycle are applied in slot order, so a
+  // record behind earlier in-order final records of its cycle starts from the count that the first of
+  // them set, max(D + up, LAT), raised by the capped rise from each to the next. A chain of three or
+  // four passes only while no rise in it is capped, since with PACE_LIMIT - LAT above 0 a capped rise
+  // and one more rise exceed it; the sum of the rises is then the rise from the first, capped once.
+  // With PACE_LIMIT - LAT at 0 every capped rise is 0, and so is their sum.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic       found;
       logic [9:0] ahead_of_high;
       // rows between the highest admitted row and this one leave first, so the count rises by their number
       // the rise is capped at PACE_LIMIT - LAT, or a record far ahead would wait forever
       ahead_of_high = high_valid ? 10'(10'd0 - high_distance[c]) : 10'd1;
       up[c] = (ahead_of_high > 10'(step_limit)) ? 10'(step_limit) : ahead_of_high;
-      found = 1'b0;
-      rise_first[c] = '0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      found_first[c] = 1'b0;
+      chained[c] = 1'b0;
+      first_slot[c] = '0;
       for (int i = 0; i < c; i++) begin
-        if (!found && active[i] && final_record[i] && final_in_order[i]) begin
-          found = 1'b1;
-          rise_first[c] = 8'(8'd0 - gap[c][i]);
+        if (active[i] && final_record[i] && final_in_order[i]) begin
+          chained[c] = found_first[c];
+          if (!found_first[c]) begin
+            first_slot[c] = 2'(i);
+          end
+          found_first[c] = 1'b1;
         end
       end
-      pace_ok[c] = latency_allowed && extra_latency_ok[c] && (rise_first[c] <= latency_left[c])
-                   && extra_main_ok[c] && (11'(up[c]) <= room_main_left[c]);
-      for (int t = 0; t < 4; t++) begin
-        pace_ok[c] = pace_ok[c] && extra_term_ok[c][t] && (11'(up[c]) <= room_term_left[c][t]);
-      end
+      rise_first[c] = 8'(8'd0 - gap[c][first_slot[c]]);
     end
   end
 
@@ -703,20 +719,42 @@ module spmv_distributor (
     latency_allowed <= pace_latency <= pace_limit;
     latency_room <= pace_limit - pace_latency;
     step_limit <= (pace_limit > pace_latency) ? pace_limit - pace_latency : 8'd0;
+    chain_drains <= (pace_latency == 8'd0) && (pace_limit <= pace_latency);
   end
 
-  // the pacing test counts a record's cycles behind earlier records of its lane in the beat, except
-  // once the pacing count has drained, or the record could wait for ever where LAT leaves no room
+  // the pacing test counts a record's cycles behind earlier records of its lane in the beat while the
+  // count it starts from is above 0, or the record could wait for ever where LAT leaves no room; behind
+  // an earlier record of its cycle that count is at least LAT, and above 0 unless LAT and the cap are 0
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      pace_extra[c] = (pace_drained || token_mode) ? 2'd0 : head_delay[2 * c +: 2];
-      extra_main_ok[c] = 11'(pace_extra[c]) <= room_main;
-      room_main_left[c] = room_main - 11'(pace_extra[c]);
-      extra_latency_ok[c] = pace_extra[c] <= latency_room;
-      latency_left[c] = latency_room - 8'(pace_extra[c]);
-      for (int t = 0; t < 4; t++) begin
-        extra_term_ok[c][t] = 11'(pace_extra[c]) <= room_term[t];
-        room_term_left[c][t] = room_term[t] - 11'(pace_extra[c]);
+      pace_extra[c] = (pace_drained || token_mode) ? 2'd0 : head_delay[c];
+      chain_extra[c] = ((pace_drained && chain_drains) || token_mode) ? 2'd0 : head_delay[c];
+    end
+  end
+
+  // each slot's test as the first in-order final record of its cycle, and as one behind each earlier
+  // slot, worked out before it is known which earlier slots hold in-order final records; D is the
+  // larger of the main term and the out-of-order terms
+  assign over = delay > 11'(pace_limit);
+  assign room = 11'(pace_limit) - delay;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [10:0] need;
+      need = 11'(up[c]) + 11'(pace_extra[c]);
+      self_ok[c] = latency_allowed && !over && (11'(pace_extra[c]) <= 11'(latency_room)) && (need <= room);
+      pair_ok[c] = '0;
+      for (int i = 0; i < c; i++) begin
+        logic [7:0] rise;
+        rise = 8'(8'd0 - gap[c][i]);
+        rise = (rise > step_limit) ? step_limit : rise;
+        need = 11'(up[i]) + 11'(rise) + 11'(chain_extra[c]);
+        pair_ok[c][i] = latency_allowed && !over && ((11'(rise) + 11'(chain_extra[c])) <= 11'(latency_room)) && (need <= room);
+      end
+      if (!found_first[c]) begin
+        pace_ok[c] = self_ok[c];
+      end else begin
+        pace_ok[c] = pair_ok[c][first_slot[c]] && (!chained[c] || (rise_first[c] <= step_limit) || (step_limit == 8'd0));
       end
     end
   end
@@ -799,17 +837,12 @@ module spmv_distributor (
                   || ((head_kind == KIND_NONZERO) && !header_seen));
   assign head_pop = header_take || pointer_take || beat_done || malformed;
 
-  // pacing count, kept as a main term and last cycle's out-of-order terms, each with its room under the limit
+  // pacing count, kept as a main term and last cycle's out-of-order terms
   function automatic logic [10:0] count_down(logic [10:0] value);
     return (value != 11'd0) ? value - 11'd1 : 11'd0;
   endfunction
 
-  function automatic logic [10:0] room_under(logic [10:0] value, logic [7:0] limit);
-    return (value >= 11'(limit)) ? 11'd0 : 11'(limit) - value;
-  endfunction
-
   always_comb begin
-    logic [10:0] raised;
     delay = pace_main;
     for (int t = 0; t < 4; t++) begin
       if (pace_term[t] > delay) begin
@@ -817,11 +850,21 @@ module spmv_distributor (
       end
     end
     for (int c = 0; c < 4; c++) begin
-      raised = delay + 11'(up[c]);
-      if (11'(pace_latency) + 11'(rise_first[c]) > raised) begin
-        raised = 11'(pace_latency) + 11'(rise_first[c]);
+      raised_self[c] = delay + 11'(up[c]);
+      if (11'(pace_latency) > raised_self[c]) begin
+        raised_self[c] = 11'(pace_latency);
       end
-      main_candidate[c] = count_down(raised);
+    end
+    // behind an earlier in-order final record of its cycle, from the count that the first one set
+    for (int c = 0; c < 4; c++) begin
+      raised_pair[c] = '0;
+      for (int i = 0; i < c; i++) begin
+        logic [7:0] rise;
+        rise = 8'(8'd0 - gap[c][i]);
+        rise = (rise > step_limit) ? step_limit : rise;
+        raised_pair[c][i] = count_down(raised_self[i] + 11'(rise));
+      end
+      main_candidate[c] = found_first[c] ? raised_pair[c][first_slot[c]] : count_down(raised_self[c]);
     end
     main_idle = count_down(delay);
     main_next = main_idle;
@@ -852,17 +895,13 @@ module spmv_distributor (
       pace_main <= '0;
       pace_term <= '0;
       pace_drained <= 1'b1;
-      room_main <= '0;
-      room_term <= '0;
       high_valid <= 1'b0;
       high <= '0;
     end else begin
       pace_main <= main_next;
       pace_drained <= (main_next == 11'd0) && ((send_out_of_order & ~term_zero) == 4'd0);
-      room_main <= room_under(main_next, pace_limit);
       for (int c = 0; c < 4; c++) begin
         pace_term[c] <= send_out_of_order[c] ? term_next[c] : 11'd0;
-        room_term[c] <= room_under(send_out_of_order[c] ? term_next[c] : 11'd0, pace_limit);
       end
       for (int c = 0; c < 4; c++) begin
         if (send_in_order[c]) begin
