@@ -37,8 +37,10 @@ export PDN_TCL = $(CLUSTER_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(CLUSTER_FLOW_DIR)/grid_check.tcl
 export SUPPLY_PIN_LAYER = M9
 
-# placement
-export PLACE_DENSITY = 0.55
+# placement: at 0.55 the global router found the west channel beside lane 1 short of tracks in two
+# netlists of the latency mend (2,269 nets across an edge of 2,292 tracks), and at 0.52 the routed
+# layout missed setup by 160 ps that the ECO could not repair (runs/29_latency_mend.rst)
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/placed.tcl
