@@ -1,24 +1,24 @@
 name,figure,value
-spmv_cluster,bench_cycles,27101
+spmv_cluster,bench_cycles,27100
 spmv_cluster,bench_nonzeros_per_cycle,4
-spmv_cluster,bench_row_latency_cycles,45
+spmv_cluster,bench_row_latency_cycles,44
 spmv_cluster,bench_stream_nonzeros_per_cycle,3.9485
-spmv_cluster,cell_area_um2,6089.67
+spmv_cluster,cell_area_um2,6362.13
 spmv_cluster,core_area_um2,79958.8
 spmv_cluster,die_area_um2,80000
-spmv_cluster,excepted_endpoints,6944
+spmv_cluster,excepted_endpoints,6903
 spmv_cluster,exceptions,24
-spmv_cluster,hold_slack_ns,0.012155
+spmv_cluster,hold_slack_ns,0.012525
 spmv_cluster,max_delays_ns,1.25
 spmv_cluster,period_ns,1.25
 spmv_cluster,power_mw,135.503
-spmv_cluster,setup_slack_ns,0.033772
-spmv_cluster,synth_cells,27704
-spmv_cluster,timed_endpoints,49266
-spmv_cluster,wire_length_um,515367
-spmv_lane,bench_cycles,27101
+spmv_cluster,setup_slack_ns,0.035253
+spmv_cluster,synth_cells,28313
+spmv_cluster,timed_endpoints,48985
+spmv_cluster,wire_length_um,554447
+spmv_lane,bench_cycles,27100
 spmv_lane,bench_nonzeros_per_cycle,4
-spmv_lane,bench_row_latency_cycles,45
+spmv_lane,bench_row_latency_cycles,44
 spmv_lane,bench_stream_nonzeros_per_cycle,3.9485
 spmv_lane,cell_area_um2,4438.41
 spmv_lane,core_area_um2,12548.6
