@@ -44,11 +44,14 @@ set fabric_arrival [at_mean_arrival fabric_clk]
 # alone at sign-off, where at FF it stood 19 ps earlier against the core inputs' capture registers
 # (runs/27_clock_depth.rst), so the layout repairs their hold against inputs 25 ps early
 set core_input_early -25
+# and at SS it stood up to 24 ps later against the stream inputs' capture registers, so the layout
+# repairs their setup against inputs 25 ps late (runs/29_latency_mend.rst)
+set core_input_late 25
 
 # nonzero stream and x load, west edge
 set stream_inputs [get_ports {nz_data* nz_kind* nz_keep* nz_valid x_data* x_valid}]
 set stream_outputs [get_ports {nz_ready x_ready}]
-set_input_delay {*}$core_arrival -max 560 $stream_inputs
+set_input_delay {*}$core_arrival -max [expr {560 + $core_input_late}] $stream_inputs
 set_input_delay {*}$core_arrival -min $core_input_early $stream_inputs
 set_output_delay {*}$core_arrival -max 560 $stream_outputs
 set_output_delay {*}$core_arrival -min 0 $stream_outputs
