@@ -236,8 +236,9 @@ events. The sums of a block without any nonzero are not bound.
 
 When the final record of a long row at full rate arrives late, with 15 rows above it already
 finished under the window rule, the last of those rows leaves after the long row and the 14
-others. The plan's count for this case is 56 cycles. The testbench builds it and measures
-54 cycles, because the top-level part of the path is 4 to 6 cycles against its budget of 9.
+others. The plan counts this case at 55 cycles at most, with the long row's final record behind
+three records of its lane in its beat and the next rows' records right behind it. The testbench
+builds that case and measures 55 cycles.
 
 Arithmetic
 ----------
@@ -286,8 +287,9 @@ The rules below apply in this order and use sequence numbers only.
    max(D, LAT + (H - s) mod 1024). An in-order final record waits while its new D would exceed
    PACE_LIMIT, and a final record out of order never waits. A final record behind k records of
    its lane in the same beat reaches its lane k cycles later, so while D is above 0 it waits
-   while its new D plus k would exceed PACE_LIMIT. After a core reset D is 0 and the
-   first final record is in order.
+   while its new D plus k would exceed PACE_LIMIT. Final records admitted in one cycle take
+   these steps in slot order, each from the D and H that the one before it set. After a core
+   reset D is 0 and the first final record is in order.
 3. Window. The window rule is checked as given above. This check never holds a record.
 4. x segment. No record or token of a pass enters a lane before the pass's x segment is
    written in all four lanes.
@@ -403,8 +405,8 @@ Errors in the stream
        expects next from the pointers
      - record dropped
    * - 3, duplicate sum
-     - a second sum for a row whose first sum still waits in the reorder buffer. A second
-       final record for a row that has already left is not detected, and can hold the stream.
+     - a second sum for a row whose first sum still waits in the collector. A second final
+       record for a row that has already left is not detected, and can hold the stream.
      - extra sum dropped
 
 Two other header faults also set bit 1 and are repaired. A first header after reset without

@@ -263,24 +263,32 @@ the select stage and the adder (1 + 5 cycles a round).
 ======================================================================= ======
 Stage                                                                   Cycles
 ======================================================================= ======
-cluster input register, steering, register at the lane edge             3
+cluster input register, steering, register at the lane edge             2
+records of its lane ahead of the final record in its beat               0 to 3
 lane input register, FIFO write and read                                3
 gather, SRAM read and element select                                    2
 multiplier                                                              4
 tail reduction, six values merged into one                              22
-lane output register, collector input register                          2
-wait behind sums of the other lanes finished in the same cycle          3
-reorder buffer bypass and output register                               2
-total, of 56                                                            41
+lane output register                                                    1
+lane port, while the lane's queue in the collector is full              0 to 1
+collector stage, taken from the lane's port as the next sum to leave    1
+output register                                                         1
+total, of 56                                                            36 to 40
 ======================================================================= ======
 
+The collector takes the next sum to leave straight from its lane's port into its stage register,
+past the sums of that lane that wait in its queue for a reorder-buffer bank. A lane's port is
+ready while its queue has room, and in the cycle after it held the next sum to leave, so that sum
+waits at most one cycle there. A sum that is not yet the next to leave goes to its lane's queue
+and then to the reorder buffer, and leaves behind the rows before it.
+
 A row of at most three nonzeros has a tail of at most two additions in sequence, 2 x (1 + 5) =
-12 cycles, so its own pipeline is 3 + 3 + 2 + 4 + 12 + 2 + 3 + 2 = 31 cycles. A stream of such
+12 cycles, so its own pipeline is 2 + 3 + 2 + 4 + 12 + 1 + 1 + 1 = 26 cycles. A stream of such
 rows is limited by the output, one sum a cycle, and the time such a row waits at the output is
 bounded by pacing, below.
 
 The lane as built takes 32 cycles for a long row and 22 for its tail, as budgeted, so a long row
-takes 41 cycles from the west edge to the east edge. An adder result that ends a row's piece goes
+takes 36 to 40 cycles from the west edge to the east edge. An adder result that ends a row's piece goes
 to the lane's output queue, or to the partial-sum buffer, in the cycle it leaves the adder, without
 parking, and a parked piece that is complete in the same cycle waits one cycle for it. Every row of
 the cluster testbench stays within the target. ``make lane-latency`` counts, for rows of 1 to 64
@@ -297,10 +305,14 @@ lane alone, row of 32 or 64 at full rate    32     32       ``make lane-latency`
 lane alone, tail of a row of 32 or 64       22     22       ``make lane-latency``
 lane alone, row finished by a second piece  32     32       ``make lane-latency``
 lane alone, row of one nonzero              11     11       ``make lane-latency``
-cluster, dense-band run                     41     45       ``+test=workload``, row_latency_cycles
-cluster, largest of every run without       56     55       ``+test=latency_random``,
-backpressure                                                row_latency_cycles
-cluster, rows finished by pieces over one   56     46       ``+test=random +seed=2``, its
+cluster, dense-band run                     40     44       ``+test=workload``, row_latency_cycles
+cluster, largest of every run without       56     55       ``+test=short`` and
+backpressure                                                ``+test=latency_random``,
+                                                            row_latency_cycles
+cluster, late long rows in beats of four    55     55       ``late_groups`` (in ``+test=short``)
+records of their lane, next rows behind                     and its 8 random streams (in
+                                                            ``+test=latency_random``)
+cluster, rows finished by pieces over one   56     45       ``+test=random +seed=2``, its
 to four passes, beats of one lane's records                 ``piece_random`` streams
 =========================================== ====== ======== ==========================================
 
@@ -310,11 +322,14 @@ Before the change of ``runs/23_result_bypass.rst`` the lane took 33 cycles for a
 Admission limits
 ~~~~~~~~~~~~~~~~
 
-LAT is the long-row latency of the budget, 41 cycles, and is the reset value of the PACE field
-of that name. The distributor predicts for each admitted final record the number of cycles D'
+LAT, 41 cycles, is one above the long-row budget's largest count of 40 cycles, and is the reset
+value of the PACE field of that name. The distributor predicts for each admitted final record the number of cycles D'
 until the highest admitted row leaves, starting from LAT. A final record in order raises the
 prediction by the number of rows between it and the highest admitted row, because those rows
-leave before it, capped at PACE_LIMIT - LAT so that a record far ahead can still enter. A
+leave before it, capped at PACE_LIMIT - LAT so that a record far ahead can still enter. Final
+records admitted in one cycle are tested in slot order, each from the prediction that the one
+before it set, so a second in-order final record starts from the first one's prediction and
+raises it by its own capped distance from that record. A
 record reaches the admission point within 2 cycles after it enters the west edge, through the
 cluster input register, and k cycles later when k records of its lane come before it in its
 beat, because a lane takes one record a cycle. The distributor counts those k cycles in its
@@ -322,28 +337,27 @@ pacing test, and the port closes behind such a beat, so that no beat waits behin
 input register. A row admitted in order with prediction D' therefore
 leaves within D' + 2 cycles of its entry, and D' + 2 <= 56 gives PACE_LIMIT = 54. For rows of
 at most three nonzeros, whose stream the output limits, the prediction exceeds their own
-pipeline by 10 cycles, and this margin absorbs the cycles that a final record waits at the
+pipeline by 15 cycles, and this margin absorbs the cycles that a final record waits at the
 admission point.
 
 A stream of long rows reaches the output at less than one sum a cycle, so its rows do not queue
-there and each leaves after its own pipeline, 41 cycles, within the target. PACE_LIMIT is 54,
+there and each leaves after its own pipeline, at most 40 cycles, within the target. PACE_LIMIT is 54,
 because the path in front of the admission point is as budgeted.
 
 A final record that arrives late, for a row s below the highest admitted row, is admitted
 without waiting, because waiting could deadlock the stream. Up to W - 1 rows above s can already
 be waiting in the reorder buffers, since the stream rule lets their final records in while s
 is the lowest unsent one. Row s leaves within its own pipeline of its entry, and the W - 1 rows
-behind it leave one a cycle after it. With the budget's 41 cycles, 41 + W - 1 <= 56 gives
-W <= 16. The reset value
-of W is 16, because a pointer beat of 16 empty rows that are all final places 16 tokens in the
-stream at once, and the window rule needs a window of 16 for them. The testbench run
-``late_long`` builds the case and measures 54 cycles, since the top-level part of the path takes
-4 to 6 cycles against the budget's 9. A late final record behind three records of its lane adds
-up to 3 cycles to that part. The run ``piece_latency`` (in ``+test=short``) builds the case with
-the long row's final piece sent as beats of four records of its lane, for final pieces of 16, 48
-and 96 nonzeros, and measures 53 to 54 cycles, because at four records in five cycles the adder
-holds fewer of the row's values when its last product arrives. The bound of this case rests on
-that run, not on the budget. W may be raised to 512, the depth of the reorder buffers,
+behind it leave one a cycle after it. With the budget's largest count of 40 cycles, which holds
+a final record behind three records of its lane and a wait at a full collector queue, 40 + W - 1
+<= 56 gives W <= 17. The reset value of W is 16, because a pointer beat of 16 empty rows that
+are all final places 16 tokens in the stream at once, and the window rule needs a window of 16
+for them, so this case is counted at 55 cycles. The testbench builds it with the long row's
+final piece sent as beats of four records of its lane and the next group of rows right behind
+it, so that the lane also serves those rows: the run ``late_groups`` (in ``+test=short``) with
+long rows at set places and 8 random streams of that shape (in
+``+test=latency_random``) measure 55 cycles at most (``runs/29_latency_mend.rst``). The runs ``late_long`` and
+``piece_latency`` build it with an idle lane behind the long row. W may be raised to 512, the depth of the reorder buffers,
 for streams that do not need the latency target.
 
 Tokens count from their pointer beat, and leave one a cycle like other sums, so the port takes
@@ -353,8 +367,8 @@ beat's tokens while the beat is offered, holds a beat with tokens while D leaves
 tokens, and takes no beat behind one until its tokens are counted. The interface specification
 gives the exact rule. Because ``nz_ready`` comes from a flip-flop, a beat with tokens that
 follows the final records of long rows while the port is open is taken before they count, and
-its last token leaves 16 cycles after those rows: 41 + 16 - 2 = 55 cycles, as the directed
-mid-pass stream of ``+test=latency_random`` measures (``runs/23_result_bypass.rst``).
+its last token leaves 16 cycles after those rows, 54 cycles after its beat in the directed
+mid-pass stream of ``+test=latency_random`` (``runs/29_latency_mend.rst``).
 
 Throughput
 ~~~~~~~~~~
@@ -492,7 +506,15 @@ aims at 100 ps, the margin that its release takes at sign-off, where the flow's 
 sign-off read within about 10 ps of each other. Without an aim the lane came out at +68 ps in the
 flow, and aims of 40 to 100 ps gave +128 to +151 ps at no measurable cost in power. The top aims
 at 20 ps: without it, hold buffers at shared endpoints left the worst path at -2.3 ps, and an aim
-of 50 ps strung slew buffers along a long net.
+of 50 ps strung slew buffers along a long net. Routing then takes up to 35 ps from the top's
+worst paths, so the ECO on the routed database repairs setup where a path is under 45 ps at the
+top (100 ps in the lane), repairing, routing and extracting again in rounds and keeping a round
+only where it gains. The register that stands for the mean arrival in the port budgets is picked
+over both corners in the layout and at each corner alone at sign-off (below), which read the
+stream inputs' paths up to 24 ps under the layout's own timing at SS; the top's layout
+constraints therefore give those inputs a maximum delay 25 ps above their budget for setup
+repair, as they give the core-clock inputs a minimum delay 25 ps below theirs for hold repair
+(``runs/29_latency_mend.rst``).
 
 Transition limit
 ~~~~~~~~~~~~~~~~
@@ -524,7 +546,9 @@ Hold repair
 ~~~~~~~~~~~
 
 The layout's constraints hold no port by case analysis, so each repair times the shift and BIST
-paths together with the functional ones, at SS and FF. The library's SI hold check has no
+paths together with the functional ones, at SS and FF. ``scan_en`` has a minimum delay against
+``fabric_clk`` as well as its budget against ``core_clk``, since the shift mode checks its hold
+at the fabric registers. The library's SI hold check has no
 condition on SE, so scan hops are timed in every mode. Each repair in the flow brings hold to
 zero slack and pads no path beyond it, and an ECO on the routed database then brings every path
 under the target up to it on the routed parasitics, which read within 0.2 ps of sign-off's. A padding margin in the flow buffered every path that met
