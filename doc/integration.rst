@@ -40,7 +40,7 @@ the runs recorded, and copies a file only if they are equal. Each level's folder
 on a file that a run did not record. The database and the netlist are not recorded by the runs,
 so they are hashed into the manifest without that comparison. On the build of ``make signoff`` on
 commit ffc997d (Release 1.5), ``make handoff`` copied 14 files for each level, and both manifests
-record their run's verdict, PASS.
+record their run's verdict, PASS. It was not run on the build of Release 1.6.
 
 Each Liberty view is written in a session with its corner alone loaded, from constraints without
 a driving cell, and the cluster's from the sign-off run's parasitics of that corner. The check
@@ -61,7 +61,8 @@ The cluster's Liberty views are what integration times the cluster by. ``make po
 its ports with the slow and the fast view against flat timing of the cluster with its four
 lanes, both on the whole sign-off runs' parasitics, in func mode, with port delays of 0 ps from
 the edge at the clock port, BUFx4 drivers and 10 fF loads (``scripts/port_model_compare.py``,
-on the layouts of ``make signoff`` on commit ffc997d). An input's setup slack is the largest
+on the layouts of ``make signoff`` on commit ffc997d, Release 1.5; it was not run on the layouts
+of Release 1.6). An input's setup slack is the largest
 external delay it allows, and a negative hold slack the least external delay it needs. The
 check fails above 5 ps of difference.
 
@@ -113,23 +114,23 @@ and a 0.024 by 0.084 um shape on M5 on the north edge. The pins of ``nz_data``, 
 the routed DEF of each level and writes its pins by bus, edge and layer, with the first and last
 offset and the pitch, to ``build/doc/pins_cluster.rst`` and ``build/doc/pins_lane.rst``. An offset is the distance in um
 along the edge from the die's lower left corner to the pin's centre. The cluster's 1,070 signal
-pins in the routed layout of ``make signoff`` on commit ffc997d are grouped
+pins in the routed layout of ``make signoff`` on commit 41dcb42 are grouped
 below by interface.
 
 ===== ===== ===== ===================== ===============================================================
 Edge  Layer Pins  Offsets, um           Ports
 ===== ===== ===== ===================== ===============================================================
 west  M4    129   355.212 to 367.500    ``nz_data[127:0]``, ``nz_keep[0]``
-west  M4    129   257.964 to 272.268    ``nz_data[255:128]``, ``nz_keep[1]``
-west  M4    262   185.676 to 210.732    ``nz_valid``, ``nz_ready``, ``nz_kind``, ``x_data``, ``x_valid``,
+west  M4    129   257.964 to 277.452    ``nz_data[255:128]``, ``nz_keep[1]``
+west  M4    262   185.676 to 213.228    ``nz_valid``, ``nz_ready``, ``nz_kind``, ``x_data``, ``x_valid``,
                                         ``x_ready``
-west  M4    129   169.068 to 182.700    ``nz_data[383:256]``, ``nz_keep[2]``
+west  M4    129   169.548 to 182.700    ``nz_data[383:256]``, ``nz_keep[2]``
 west  M4    129   73.260 to 85.548      ``nz_data[511:384]``, ``nz_keep[3]``
-north M5    88    2.028 to 63.852       ``ahb_*`` other than those of the next row, ``fabric_clk``, ``fabric_rst_n``
+north M5    88    2.028 to 47.340       ``ahb_*`` other than those of the next row, ``fabric_clk``, ``fabric_rst_n``
 north M5    27    96.780 to 99.564      ``ahb_hprot``, ``ahb_hburst``, ``ahb_haddr[31:12]``
 north M5    46    100.236 to 197.964    ``core_rst_n``, ``scan_*``, ``mbist_*``
-north M5    1     100.620               ``core_clk``, above the lanes' clock pins
-east  M4    130   197.484 to 209.868    ``rs_ready``, ``rs_valid``, ``rs_data``
+north M5    1     100.908               ``core_clk``, above the lanes' clock pins
+east  M4    130   197.580 to 209.964    ``rs_ready``, ``rs_valid``, ``rs_data``
 ===== ===== ===== ===================== ===============================================================
 
 The nonzero pins of slot k lie level with the upper part of lane k, lane 0 being the
@@ -186,11 +187,11 @@ one vertical line below the ``core_clk`` pin and are driven from a spine of fixe
 beside each pin, a driver for each pair of taps and a root between the pairs ("Ogaki-SpMV cluster
 plan", section Top tree and spine). Where a routed clock wire of the top
 has to run round a lane, the layout's ECO gives the net a second driver ("Ogaki-SpMV cluster
-plan", section Transition limit); in this layout two nets have them, one net with two. The
-slowest clock pin reads 80.0 ps at SS at the top and 73.0 ps in the lane (``make clock-slew``). ``make clock-report``
+plan", section Transition limit); in this layout one net has one. The
+slowest clock pin reads 76.6 ps at SS at the top and 73.0 ps in the lane (``make clock-slew``). ``make clock-report``
 measures the arrival of the rising edge at the clock pins of the registers that capture the
 inputs or launch the outputs of each port group, and at every register of each clock. It reads
-the routed cluster (``6_final.def`` of the layout of ``make signoff`` on commit ffc997d) with
+the routed cluster (``6_final.def`` of the layout of ``make signoff`` on commit 41dcb42) with
 the parasitics of that layout's whole sign-off run, the lanes by their Liberty views, and the
 constraints of each mode, at SS and at FF. The figures below are late arrivals in ps, from the
 cluster's clock pin and including the constraints' 5% late derate. Skew is the latest arrival
@@ -200,18 +201,18 @@ less the earliest. Rows are in func unless another mode is named.
 Registers                                    Clock      Count SS    SS    SS    SS    FF    FF    FF    FF
                                                               min   mean  max   skew  min   mean  max   skew
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
-nonzero stream, ``nz_*``                     core_clk   983   503.9 512.6 545.0 41.1  286.8 293.2 306.9 20.1
-x load, ``x_*``                              core_clk   270   505.7 510.9 525.7 20.0  284.0 289.0 300.1 16.0
-row sums, ``rs_*``                           core_clk   198   469.4 501.4 525.7 56.3  260.4 282.2 292.3 32.0
-all port registers above                     core_clk   1,449 469.4 510.8 545.0 75.6  260.4 290.9 306.9 46.6
-``scan_*``, ``mbist_en``, in shift           core_clk   33    469.4 504.2 522.9 53.5  260.4 283.5 300.8 40.5
-``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     500.2 507.6 515.1 15.0  281.1 284.7 288.3 7.2
-every register                               core_clk   6,044 451.9 511.1 549.8 97.9  252.1 288.3 311.1 59.0
-clock pins of the lanes                      core_clk   4     252.3 259.5 266.7 14.3  147.2 153.8 160.4 13.3
-clock pins of the top's memory macros        core_clk   3     513.1 530.3 560.5 47.3  283.4 295.5 316.9 33.5
-AHB-Lite, ``ahb_*``                          fabric_clk 91    121.2 123.1 125.3 4.1   61.6  63.3  64.5  2.9
-``scan_*[19]``, in shift                     fabric_clk 2     122.9 122.9 122.9 0.0   62.8  63.5  64.1  1.4
-every register                               fabric_clk 108   121.2 123.0 125.3 4.1   61.6  63.3  64.5  2.9
+nonzero stream, ``nz_*``                     core_clk   985   478.3 488.7 512.1 33.8  266.0 274.9 295.3 29.2
+x load, ``x_*``                              core_clk   270   478.6 485.2 492.3 13.8  266.5 270.4 278.8 12.3
+row sums, ``rs_*``                           core_clk   202   482.7 487.5 500.4 17.7  264.5 270.7 287.6 23.1
+all port registers above                     core_clk   1,455 478.3 487.9 512.1 33.8  264.5 273.4 295.3 30.7
+``scan_*``, ``mbist_en``, in shift           core_clk   37    477.2 486.7 506.0 28.9  263.7 272.3 292.7 29.0
+``mbist_done``, ``mbist_fail``, in mbist     core_clk   2     498.1 498.3 498.4 0.3   287.9 288.1 288.3 0.3
+every register                               core_clk   5,990 470.7 489.0 514.3 43.7  257.1 273.3 295.6 38.5
+clock pins of the lanes                      core_clk   4     253.0 260.4 267.7 14.7  147.8 154.6 161.4 13.6
+clock pins of the top's memory macros        core_clk   3     498.9 504.4 509.9 11.0  273.4 279.3 286.8 13.4
+AHB-Lite, ``ahb_*``                          fabric_clk 91    73.9  89.4  106.1 32.2  35.9  43.9  52.9  17.0
+``scan_*[19]``, in shift                     fabric_clk 2     74.3  85.9  97.5  23.2  36.3  42.0  47.7  11.4
+every register                               fabric_clk 108   73.9  88.1  106.1 32.2  35.9  43.2  52.9  17.0
 ============================================ ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 The chains of lanes 0 to 3 begin and end at the lanes' pins, so their scan ports count with the
@@ -255,7 +256,7 @@ These lengths clear every pipeline and handshake that each reset must clear, as 
 plan ("Ogaki-SpMV cluster plan", section Minimum reset lengths). The testbench's reset run
 (``+test=reset``) applies each reset alone in mid-traffic and both together at these lengths,
 with an access and a beat in the first cycle after each reset ends, and passes on the current
-RTL in the whole sign-off run of ``make signoff`` on commit ffc997d. A core reset follows
+RTL in the whole sign-off run of ``make signoff`` on commit 41dcb42. A core reset follows
 every memory BIST run before the next stream.
 
 Power
@@ -300,7 +301,7 @@ at least the specification's power for the drop analysis (2.6 mW per 64x256, 1.8
 Drop at the workload's power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Static drop from the whole sign-off runs of ``make signoff`` on commit ffc997d, at the power of
+Static drop from the whole sign-off runs of ``make signoff`` on commit 41dcb42, at the power of
 the dense-band run (``+test=workload``), each level fed at the points that
 ``signoff/spmv_cluster.bumps.toml`` or the lane's M6 pins give. The 1.25 times figures are the
 same drop scaled, since static drop is linear in current. The lane's drop adds to the cluster's
@@ -310,9 +311,9 @@ within a lane, so the last column adds the two worst figures of each rail.
 Rail  Level  Drop           Worst location                        x 1.25    Lane and cluster, x 1.25
 ===== ====== ============== ===================================== ========= =====================
 VDD   lane   0.376%, 2.6 mV x buffer A's pins (44, 65)            0.470%    1.56% of 3%
-VSS   lane   0.373%, 2.6 mV x buffer A's pins (44, 65)            0.466%    1.68% of 3%
-VDD   top    0.869%, 6.1 mV row-pointer buffer (4, 300)           1.086%
-VSS   top    0.969%, 6.8 mV row-pointer buffer (4, 300)           1.211%
+VSS   lane   0.373%, 2.6 mV x buffer A's pins (44, 65)            0.466%    1.69% of 3%
+VDD   top    0.874%, 6.1 mV row-pointer buffer (4, 300)           1.093%
+VSS   top    0.976%, 6.8 mV row-pointer buffer (4, 300)           1.220%
 ===== ====== ============== ===================================== ========= =====================
 
 Limits: 0.8% for the lane and 1.6% for the cluster at the workload's power, 3% for both together
@@ -322,12 +323,12 @@ corner, activity of the workload run):
 ========================================== ================== ===================
 Part                                       Lane (mW)          Cluster (mW)
 ========================================== ================== ===================
-standard cells                             6.16               5.92
+standard cells                             6.16               6.09
 ``fakeram7_64x256``, 2 in each lane        2 x (2.28 + 2.6)
 ``fakeregfile_128x64``, 3 in a lane, 1 top 3 x 4.44           4.43
 ``fakeram_256x64``, 2 in the top                              2 x (2.28 + 1.8)
 lanes, each at its own run's figure                           4 x 29.24
-total                                      29.24              135.50
+total                                      29.24              135.66
 ========================================== ================== ===================
 
 A macro's figure is what its Liberty view gives at the workload's activity, plus the added

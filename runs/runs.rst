@@ -49,3 +49,13 @@ the first column.
    28_release_1_5.rst, lane, "make signoff of a8544c7, goals failed on the outline", +158.1, 0, +16.8 ps (FF), 0, 0, "4,479 um2"
    28_release_1_5.rst, both, "make signoff (Release 1.5)", +138.9 (lane) / +33.8 (cluster), 0, +17.3 / +12.2 ps (FF), 0, 0, "6,090 um2, 72.8%"
    28_release_1_5.rst, both, "make signoff of 86ccbdb (Release 1.4 again)", +153.4 (lane) / +39.3 (cluster), 0, +18.1 / +12.6 ps (FF), 0, 0, "5,930 um2, 72.6%"
+   29_latency_mend.rst, cluster, "first versions of both changes, density 0.55", global route, n/a, n/a, n/a, "GRT-0116, west channel", n/a, n/a
+   29_latency_mend.rst, cluster, "slim pacing test, density 0.55, flow's final report", -15.3, -15.3, n/a, 0, n/a, n/a
+   29_latency_mend.rst, cluster, "ECO setup repair at 45 ps, sign-off timing group", +60.2, 0, -5.5 ps (shift SS), 0, n/a, n/a
+   29_latency_mend.rst, cluster, "scan_en hold at the fabric registers, sign-off timing group", +54.4, 0, +12.1 ps (FF), 0, n/a, n/a
+   29_latency_mend.rst, cluster, "pacing term for PACE_LIMIT - LAT = 0, density 0.55", global route, n/a, n/a, n/a, "GRT-0116, west channel", n/a, n/a
+   29_latency_mend.rst, cluster, "density 0.52, ECO's own timing", -160.6, -44341.2, n/a, 0, n/a, n/a
+   29_latency_mend.rst, cluster, "density 0.50, ECO at 45 ps, sign-off timing group (recorded)", +35.3, 0, +12.5 ps (FF), 0, 0, "6,362 um2"
+   29_latency_mend.rst, cluster, "density 0.50, ECO at 55 ps, sign-off slack", +29.5, 0, +12.5 ps (FF), 0, n/a, n/a
+   29_latency_mend.rst, cluster, "stream inputs 25 ps late in the layout's constraints, sign-off slack", +53.9, 0, +12.0 ps (FF), 0, n/a, "6,367 um2"
+   29_latency_mend.rst, both, "make signoff of 41dcb42 (record failed on excepted endpoints)", +138.9 (lane) / +53.9 (cluster), 0, +17.3 / +12.0 ps (FF), 0, 0, "6,367 um2"

@@ -11,70 +11,76 @@ AHB-Lite register block and a memory BIST controller, 23 SRAM macros in all. The
 
 ## Status
 
-**Release 1.5 (commit ffc997d) is signed off.** Its `make signoff`, started on an empty build
-folder, gave SIGNOFF PASS for the lane and for the cluster, and every project check passed. It
-mends five faults of the RTL and restores the timing of `mbist_en` at `core_clk`
-(`runs/28_release_1_5.rst`): PACE with LAT equal to PACE_LIMIT no longer stops the stream; a row
-finished by a second piece joins its earlier piece's lane slot instead of waiting for its write,
-and the distributor counts the cycles of a record behind others of its lane in one beat, so rows
-in pieces and beats of one lane's records stay within 56 cycles; empty-row tokens raise the
-window check's highest row, so long runs of empty rows no longer set ERROR bit 0; a fabric reset
-can no longer turn a dropped core-side read into a write; `mbist_fail` rises a cycle ahead of
-`mbist_done`; and the mbist mode times `mbist_en` against its 375 ps budget. Each fault has a
-test that fails on Release 1.4's RTL. The lane keeps the outline frozen at the RTL freeze, which
-the mended netlist would have outgrown by 0.6%. The interface document was also corrected where
-it stated a rule that the design does not follow or left a point open.
+**Release 1.5 (commit ffc997d) stays the signed-off release; Release 1.6 (commit 41dcb42) is not
+signed off.** The `make signoff` of 41dcb42, started on an empty build folder, gave SIGNOFF PASS
+for the lane, and the cluster passed 29 of its 30 checks and failed `record` alone: its excepted
+endpoints count 6,907, against the 6,903 that `runs/signoff.csv` holds from a sibling layout of
+the same netlist, built before the stream inputs' setup margin entered the layout's constraints.
+Every project check passed on that build. The figures below are that run's. Signing it off needs
+that figure renewed with `--record` on this layout and one more `make signoff`
+(`runs/29_latency_mend.rst`).
 
-Release 1.4 (commit d1d226d) is signed off too: a `make signoff` on commit 86ccbdb, whose layout
-inputs are those of d1d226d, gave SIGNOFF PASS at both levels with every project check passing
-(`runs/28_release_1_5.rst`; the release itself is described in `runs/27_clock_depth.rst`). Release 1.0 to 1.3 are described in `runs/22_release.rst` to
-`runs/26_clock_slew.rst`.
+Release 1.6 mends three faults found after Release 1.5. A late long row whose final piece comes
+in beats of four records of its lane, with the next rows right behind it, left 57 cycles after
+its last beat: the collector now takes the next sum to leave straight from its lane's port, past
+that lane's queue, and the case measures 55 cycles. Two in-order final records admitted in one
+cycle are now tested in slot order as the pacing rule says, each from the count that the one
+before it set, so PACE with LAT equal to PACE_LIMIT runs at the full rate and a record that the
+rule makes wait does. The cluster's setup margin, +33.8 ps in Release 1.5, is +53.9 ps (+49.6 ps
+in flat timing): the layout's ECO on the routed database repairs setup, and the layout's
+constraints repair the stream inputs' setup against inputs 25 ps late, since sign-off picks the
+register that stands for the mean clock arrival at each corner alone. Each fault has a test that
+fails on Release 1.5's RTL. The lane's layout is byte for byte that of Release 1.5.
 
-Open: the cluster's setup margin of +50 ps, aimed for since Release 1.3, is missed at +33.8 ps
-(best +39.3 ps in Release 1.4); the worst path now runs from `nz_data` into the input register's
-count of records per lane, which this release added. The top's SLVT cells were read against
-their paths' slack but none was swapped back. With PACE_LIMIT equal to LAT, an in-order final
-record behind another in-order final record of the same cycle more than PACE_LIMIT - LAT rows
-below it waits a cycle that the pacing rule of the interface does not state; this changes only
-when `nz_ready` is high, never a result, and is left as built. The release needs no ECO or
+Release 1.5 and Release 1.4 (commit d1d226d) are signed off, each by a `make signoff`
+(`runs/28_release_1_5.rst`). Release 1.0 to 1.4 are described in
+`runs/22_release.rst` to `runs/27_clock_depth.rst`.
+
+Open: the record check of Release 1.6, above; `runs/signoff.csv` holds the figures that partial
+runs with `--record` wrote on the sibling layout. The top's SLVT share rose from 17.0% to 24.7%
+(limit 28%) with the routed setup repair; its SLVT cells were read against their paths' slack
+(`make vt-census`), and none was swapped back. Of the new tests, the eight random streams of the
+late-long-row shape did not reach 57 cycles on Release 1.5's RTL; the directed stream does.
+`make handoff` and `make port-model` were not run on Release 1.6's build, so the hand-off and
+port-model figures of the integration notes are Release 1.5's. The release needs no ECO or
 metal-change script beyond the flow's ECO stage on the routed database, and no such script of an
 earlier release is left unused.
 
 ## Targets and results
 
-Every figure is from Release 1.5's `make signoff` on commit ffc997d (build folder empty, 4 layout
-threads, 8 sign-off jobs): the lane's whole run `build/signoff/spmv_lane`, the cluster's
+Every figure is from the `make signoff` of commit 41dcb42 (build folder empty, 4 layout threads,
+8 sign-off jobs; the cluster's record check failed, above): the lane's whole run `build/signoff/spmv_lane`, the cluster's
 `build/signoff/spmv_cluster`, and the project's checks after them. The bench figures are from
 `+test=workload` and the largest over the runs that check latency.
 
 | Target | Limit | Lane | Cluster | Source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0; +50 ps aimed at the cluster | +138.9 ps | +33.8 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
-| hold at FF | >= 0 | +17.3 ps | +12.2 ps | whole sign-off runs |
-| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +33.2 ps at SS, hold +12.2 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
-| clock transition on every clock pin | 90 ps in the constraints | 73.0 ps at SS | 80.0 ps at SS | `make clock-slew`, every mode and corner |
-| mean clock insertion at the registers, SS | | 256.3 ps (spread 34.7) | 511.1 ps (spread 97.9) | `make clock-census` |
-| spread of the lanes' clock pins, SS | | | 14.3 ps (252.3 to 266.7) | `make clock-report` |
-| test ports in every mode | timed with 30% of the period | its own ports, met | `scan_en` in shift and `mbist_en` in mbist at `core_clk` (+286 ps at SS), met | whole sign-off runs |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack >= 0; +50 ps aimed at the cluster | +138.9 ps | +53.9 ps (own paths, lanes by their views) | whole sign-off runs, every mode |
+| hold at FF | >= 0 | +17.3 ps | +12.0 ps | whole sign-off runs |
+| flat timing, cluster with its lanes | setup and hold >= 0 | | setup +49.6 ps at SS, hold +12.0 ps at FF, every mode | `make flat-timing`, sign-off parasitics |
+| clock transition on every clock pin | 90 ps in the constraints | 73.0 ps at SS | 76.6 ps at SS | `make clock-slew`, every mode and corner |
+| mean clock insertion at the registers, SS | | 256.3 ps (spread 34.7) | 489.0 ps (spread 43.7) | `make clock-census` |
+| spread of the lanes' clock pins, SS | | | 14.7 ps (253.0 to 267.7) | `make clock-report` |
+| test ports in every mode | timed with 30% of the period | its own ports, met | `scan_en` in shift and `mbist_en` in mbist at `core_clk` (+128 ps at SS into `u_mbist.mbist_fail`), met | whole sign-off runs; the `mbist_en` figure from the mbist constraints on the run's SS parasitics (`runs/29_latency_mend.rst`) |
 | uncertainty, port budgets | 40/10 ps; 560, 500, 1,000 ps | in the SDC, `sdc` check passes | same | whole sign-off runs |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off `electrical` |
 | throughput, dense-band workload | 4.0 nonzeros a cycle | | 4.0000 (stream 3.9485) | bench `+test=workload` |
-| row latency without backpressure | 56 cycles | long row 32 of its 32, rows in two pieces 32 | 55, in the mid-pass token stream; 54 for a late long row whose final piece comes in beats of four records of its lane; 46 in random streams of pieces; 45 in the dense band | bench, every latency-checked run; `make lane-latency` |
+| row latency without backpressure | 56 cycles | long row 32 of its 32, rows in two pieces 32 | 55, for late long rows whose final piece comes in beats of four records of their lane with the next rows right behind them, and in 8 random streams of that shape; 54 in the mid-pass token stream; 45 in random streams of pieces; 44 in the dense band | bench, every latency-checked run; `make lane-latency` |
 | slot compare and select | one cycle | one cycle by design | | `runs/01_first_placement.rst` |
-| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.376% VDD, 0.373% VSS | 0.969% VSS at the row-pointer buffer, 0.869% VDD; x1.25 with the lane's: 1.68% VSS, 1.56% VDD of 3% | sign-off `ir` |
+| static IR drop at the workload's power | lane 0.8%, top 1.6% | 0.376% VDD, 0.373% VSS | 0.976% VSS at the row-pointer buffer, 0.874% VDD; x1.25 with the lane's: 1.69% VSS, 1.56% VDD of 3% | sign-off `ir` |
 | bench coverage; mutants caught (control logic) | sign-off limits | 98.2% of lines, 98.6% of branches; 28 of 30 (17 of 20) | 98.9% of lines, 98.8% of branches; 29 of 30 (20 of 20) | sign-off `coverage`, `mutants` |
 | memory BIST on all 23 macros, final netlist | passes | | passes, done after 5,133 cycles, each stuck macro found | `make bist-netlist` |
-| scan shift, 20 chains at 10 ns; four-state | passes | 4 chains; passes | 20 chains, 26,132 flops; passes | `make scan-shift`, `make fourstate` |
-| SLVT share of cells | at most 28% | 3.1% | 17.0% | `make cell-mix-final` |
+| scan shift, 20 chains at 10 ns; four-state | passes | 4 chains; passes | 20 chains, 26,078 flops; passes | `make scan-shift`, `make fourstate` |
+| SLVT share of cells | at most 28% | 3.1% | 24.7% | `make cell-mix-final` |
 | DRC and LVS | clean | clean, passes | clean, LVS passes | whole sign-off runs |
 | outline | 12,500 to 12,600 um2; 79,900 to 80,100 um2 | 12,549 um2 | 80,000 um2 | sign-off `goals` |
-| cells | 25,000 and 13,000 estimated | 24,355 synthesized, 28,055 placed | 27,704 synthesized, 47,457 placed; 124,889 with the four lanes | synthesis, sign-off `size` and `placement` |
-| hold buffers | | 889 | 2,530 | `make clock-census` |
-| standard-cell power at the workload | | 6.16 mW, clock network 1.21 mW | 5.92 mW, clock network 1.78 mW; with the four lanes 30.56 mW | sign-off `power` |
+| cells | 25,000 and 13,000 estimated | 24,355 synthesized, 28,055 placed | 28,313 synthesized, 50,368 placed; 125,608 with the four lanes | synthesis, sign-off `size` and `placement` |
+| hold buffers | | 889 | 2,349 | `make clock-census` |
+| standard-cell power at the workload | | 6.16 mW, clock network 1.21 mW | 6.09 mW, clock network 1.75 mW; with the four lanes 30.73 mW | sign-off `power` |
 
-In the cells row, 124,889 is the sign-off command's count of logic cells over all levels. The
+In the cells row, 125,608 is the sign-off command's count of logic cells over all levels. The
 placed instances of the cluster with its four lanes, tap cells and hold buffers included, are
-47,457 + 4 x 28,055 = 159,677, against the specification's estimate of about 113,000. The drop
+50,368 + 4 x 28,055 = 162,588, against the specification's estimate of about 113,000. The drop
 figures rest on the specification's macro power and on typical-only SRAM views, so they are
 estimates. Drop maps of the cluster (worst drop red at the 1.6% share):
 <img src="doc/images/spmv_cluster_drop_VSS.png" alt="VSS drop map of the cluster" width="100">
