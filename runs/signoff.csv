@@ -6,7 +6,7 @@ spmv_cluster,bench_stream_nonzeros_per_cycle,3.9485
 spmv_cluster,cell_area_um2,6362.13
 spmv_cluster,core_area_um2,79958.8
 spmv_cluster,die_area_um2,80000
-spmv_cluster,excepted_endpoints,6903
+spmv_cluster,excepted_endpoints,6907
 spmv_cluster,exceptions,24
 spmv_cluster,hold_slack_ns,0.012525
 spmv_cluster,max_delays_ns,1.25
