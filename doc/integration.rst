@@ -39,8 +39,8 @@ the runs recorded, and copies a file only if they are equal. Each level's folder
 ``SHA256SUMS``. The check was seen to fail on a GDS with one byte changed, on a missing run, and
 on a file that a run did not record. The database and the netlist are not recorded by the runs,
 so they are hashed into the manifest without that comparison. On the build of ``make signoff`` on
-commit ffc997d (Release 1.5), ``make handoff`` copied 14 files for each level, and both manifests
-record their run's verdict, PASS. It was not run on the build of Release 1.6.
+commit d17a11e (Release 1.6), ``make handoff`` copied 14 files for each level, and both
+manifests record their run's verdict, PASS.
 
 Each Liberty view is written in a session with its corner alone loaded, from constraints without
 a driving cell, and the cluster's from the sign-off run's parasitics of that corner. The check
@@ -61,38 +61,37 @@ The cluster's Liberty views are what integration times the cluster by. ``make po
 its ports with the slow and the fast view against flat timing of the cluster with its four
 lanes, both on the whole sign-off runs' parasitics, in func mode, with port delays of 0 ps from
 the edge at the clock port, BUFx4 drivers and 10 fF loads (``scripts/port_model_compare.py``,
-on the layouts of ``make signoff`` on commit ffc997d, Release 1.5; it was not run on the layouts
-of Release 1.6). An input's setup slack is the largest
-external delay it allows, and a negative hold slack the least external delay it needs. The
-check fails above 5 ps of difference.
+on the layouts of ``make signoff`` on commit d17a11e, Release 1.6). An input's setup slack is
+the largest external delay it allows, and a negative hold slack the least external delay it
+needs. The check fails above 5 ps of difference.
 
 ===========  =====  ========================  =========  ==========  =================
 check        ports  quantity                  flat (ps)  model (ps)  model - flat (ps)
 ===========  =====  ========================  =========  ==========  =================
-setup at SS  nz_*   input to register slack   1096.2     1095.6      -0.6
-setup at SS  nz_*   register to output slack  281.6      281.2       -0.4
-setup at SS  nz_*   clock to output           928.4      928.8       0.4
-setup at SS  x_*    input to register slack   1106.8     1106.5      -0.3
-setup at SS  x_*    register to output slack  286.5      286.0       -0.5
-setup at SS  x_*    clock to output           923.5      924.0       0.5
-setup at SS  rs_*   input to register slack   1164.4     1163.0      -1.4
-setup at SS  rs_*   register to output slack  328.2      327.2       -1.0
-setup at SS  rs_*   clock to output           881.8      882.8       1.0
-setup at SS  ahb_*  input to register slack   1451.8     1451.7      -0.1
-setup at SS  ahb_*  register to output slack  1645.7     1645.4      -0.3
-setup at SS  ahb_*  clock to output           314.3      314.6       0.3
-hold at FF   nz_*   input to register slack   -209.0     -208.6      0.4
-hold at FF   nz_*   register to output slack  373.5      373.4       -0.1
-hold at FF   nz_*   clock to output           383.5      383.4       -0.1
-hold at FF   x_*    input to register slack   -209.9     -209.7      0.2
-hold at FF   x_*    register to output slack  374.3      374.1       -0.2
-hold at FF   x_*    clock to output           384.3      384.1       -0.2
-hold at FF   rs_*   input to register slack   -208.5     -207.1      1.4
-hold at FF   rs_*   register to output slack  328.1      328.0       -0.1
-hold at FF   rs_*   clock to output           338.1      338.0       -0.1
-hold at FF   ahb_*  input to register slack   -29.3      -29.3       0.0
-hold at FF   ahb_*  register to output slack  100.6      100.6       0.0
-hold at FF   ahb_*  clock to output           110.6      110.6       0.0
+setup at SS  nz_*   input to register slack   1112.5     1112.5      0.0
+setup at SS  nz_*   register to output slack  284.8      284.3       -0.5
+setup at SS  nz_*   clock to output           925.2      925.7       0.5
+setup at SS  x_*    input to register slack   1120.8     1120.5      -0.3
+setup at SS  x_*    register to output slack  304.8      304.2       -0.6
+setup at SS  x_*    clock to output           905.2      905.8       0.6
+setup at SS  rs_*   input to register slack   1057.8     1057.5      -0.3
+setup at SS  rs_*   register to output slack  356.3      355.6       -0.7
+setup at SS  rs_*   clock to output           853.7      854.4       0.7
+setup at SS  ahb_*  input to register slack   1437.1     1437.0      -0.1
+setup at SS  ahb_*  register to output slack  1686.7     1686.7      0.0
+setup at SS  ahb_*  clock to output           273.3      273.3       0.0
+hold at FF   nz_*   input to register slack   -189.5     -189.3      0.2
+hold at FF   nz_*   register to output slack  424.8      424.5       -0.3
+hold at FF   nz_*   clock to output           434.8      434.5       -0.3
+hold at FF   x_*    input to register slack   -189.1     -188.9      0.2
+hold at FF   x_*    register to output slack  316.7      316.6       -0.1
+hold at FF   x_*    clock to output           326.7      326.6       -0.1
+hold at FF   rs_*   input to register slack   -181.3     -181.2      0.1
+hold at FF   rs_*   register to output slack  288.7      288.6       -0.1
+hold at FF   rs_*   clock to output           298.7      298.6       -0.1
+hold at FF   ahb_*  input to register slack   -11.4      -11.4       0.0
+hold at FF   ahb_*  register to output slack  79.1       79.1        0.0
+hold at FF   ahb_*  clock to output           89.1       89.1        0.0
 ===========  =====  ========================  =========  ==========  =================
 
 Placement
@@ -114,7 +113,7 @@ and a 0.024 by 0.084 um shape on M5 on the north edge. The pins of ``nz_data``, 
 the routed DEF of each level and writes its pins by bus, edge and layer, with the first and last
 offset and the pitch, to ``build/doc/pins_cluster.rst`` and ``build/doc/pins_lane.rst``. An offset is the distance in um
 along the edge from the die's lower left corner to the pin's centre. The cluster's 1,070 signal
-pins in the routed layout of ``make signoff`` on commit 41dcb42 are grouped
+pins in the routed layout of ``make signoff`` on commit d17a11e are grouped
 below by interface.
 
 ===== ===== ===== ===================== ===============================================================
@@ -191,7 +190,7 @@ plan", section Transition limit); in this layout one net has one. The
 slowest clock pin reads 76.6 ps at SS at the top and 73.0 ps in the lane (``make clock-slew``). ``make clock-report``
 measures the arrival of the rising edge at the clock pins of the registers that capture the
 inputs or launch the outputs of each port group, and at every register of each clock. It reads
-the routed cluster (``6_final.def`` of the layout of ``make signoff`` on commit 41dcb42) with
+the routed cluster (``6_final.def`` of the layout of ``make signoff`` on commit d17a11e) with
 the parasitics of that layout's whole sign-off run, the lanes by their Liberty views, and the
 constraints of each mode, at SS and at FF. The figures below are late arrivals in ps, from the
 cluster's clock pin and including the constraints' 5% late derate. Skew is the latest arrival
@@ -256,7 +255,7 @@ These lengths clear every pipeline and handshake that each reset must clear, as 
 plan ("Ogaki-SpMV cluster plan", section Minimum reset lengths). The testbench's reset run
 (``+test=reset``) applies each reset alone in mid-traffic and both together at these lengths,
 with an access and a beat in the first cycle after each reset ends, and passes on the current
-RTL in the whole sign-off run of ``make signoff`` on commit 41dcb42. A core reset follows
+RTL in the whole sign-off run of ``make signoff`` on commit d17a11e. A core reset follows
 every memory BIST run before the next stream.
 
 Power
@@ -301,7 +300,7 @@ at least the specification's power for the drop analysis (2.6 mW per 64x256, 1.8
 Drop at the workload's power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Static drop from the whole sign-off runs of ``make signoff`` on commit 41dcb42, at the power of
+Static drop from the whole sign-off runs of ``make signoff`` on commit d17a11e, at the power of
 the dense-band run (``+test=workload``), each level fed at the points that
 ``signoff/spmv_cluster.bumps.toml`` or the lane's M6 pins give. The 1.25 times figures are the
 same drop scaled, since static drop is linear in current. The lane's drop adds to the cluster's

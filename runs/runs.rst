@@ -59,3 +59,4 @@ the first column.
    29_latency_mend.rst, cluster, "density 0.50, ECO at 55 ps, sign-off slack", +29.5, 0, +12.5 ps (FF), 0, n/a, n/a
    29_latency_mend.rst, cluster, "stream inputs 25 ps late in the layout's constraints, sign-off slack", +53.9, 0, +12.0 ps (FF), 0, n/a, "6,367 um2"
    29_latency_mend.rst, both, "make signoff of 41dcb42 (record failed on excepted endpoints)", +138.9 (lane) / +53.9 (cluster), 0, +17.3 / +12.0 ps (FF), 0, 0, "6,367 um2"
+   29_latency_mend.rst, both, "make signoff (Release 1.6, d17a11e)", +138.9 (lane) / +53.9 (cluster), 0, +17.3 / +12.0 ps (FF), 0, 0, "6,367 um2"
